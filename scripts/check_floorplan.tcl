@@ -237,6 +237,8 @@ verdict "routing settings" $routing_ok \
   "signal layers [join $signal_layers -], clock trunks [join $trunk_layers -], power [join $power_layers { }]"
 
 # Signal wires, where there are any, stay within the signal layers
+set shape_iterator [odb::dbWireShapeItr]
+set shape          [odb::dbShape]
 set high_wires 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -247,7 +249,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
       if {[$shape isVia]} {
         continue
       }
@@ -341,7 +344,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
       if {![$shape isVia] && [$shape getTechLayer] eq $layer} {
         incr shapes
         if {[reserved_hits [$shape xMin] [$shape xMax]]} {

@@ -1,0 +1,143 @@
+# =============================================================================
+# check_cells.tcl : SLVT share and utilization of the final layout
+# =============================================================================
+
+set platform  $::env(PLATFORM_DIR)
+set build_dir $::env(BUILD_DIR)
+
+proc verdict {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+# Final DEF unless CHECK_DEF names another; the synthesized netlist gives the
+# starting area
+set def_file     [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final.def"}]
+set netlist_file [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "$build_dir/synth.v"}]
+set failures 0
+foreach {name file} [list "final layout" $def_file "synthesized netlist" $netlist_file] {
+  if {![file readable $file]} {
+    verdict "input files" 0 "no $name at $file"
+    puts "check_cells: $failures failed"
+    exit 1
+  }
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x34.lef
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set square_um [expr {double($dbu) * $dbu}]
+
+# =============================================================================
+# Cells by kind
+# =============================================================================
+
+# Fill, decap and tap cells have no logic function and are left out of the
+# logic cells. Taps are RVT, so leaving them out raises the SLVT share.
+set physical_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
+set logic_cells    0
+set logic_area     0.0
+set physical_area  0.0
+set macro_area     0.0
+set macros         0
+set flavors [dict create L 0 R 0 SL 0 other 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[$master getArea] / $square_um}]
+  if {[$master isBlock]} {
+    incr macros
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] in $physical_types || ![string match CORE* [$master getType]]} {
+    set physical_area [expr {$physical_area + $area}]
+  } else {
+    incr logic_cells
+    set logic_area [expr {$logic_area + $area}]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
+      dict incr flavors $flavor
+    } else {
+      dict incr flavors other
+    }
+  }
+}
+
+# =============================================================================
+# SLVT share
+# =============================================================================
+
+set slvt_share [expr {$logic_cells ? 100.0 * [dict get $flavors SL] / $logic_cells : 0.0}]
+verdict "SLVT share" [expr {$logic_cells > 0 && $slvt_share <= 32.0}] \
+  [format "%d of %d logic cells SLVT, %.1f%% (32 at most); LVT %d, RVT %d, other %d" \
+    [dict get $flavors SL] $logic_cells $slvt_share [dict get $flavors L] [dict get $flavors R] \
+    [dict get $flavors other]]
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+set core        [$block getCoreArea]
+set core_width  [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set core_area   [expr {$core_width * $core_height}]
+set ratio       [expr {$core_height > 0 ? $core_width / $core_height : 0.0}]
+verdict outline [expr {abs($ratio - 1.5) <= 0.02}] \
+  [format "core %.2f x %.2f um, width over height %.3f (1.5, long axis east-west)" $core_width $core_height $ratio]
+
+# =============================================================================
+# Utilization
+# =============================================================================
+
+# The outline was sized for the scan-inserted netlist at 46%, with each flop
+# counted at its scan twin's size; the synthesized netlist is read again to
+# get that area.
+set db [ord::get_db]
+set start_area 0.0
+set start_cells 0
+set masters [dict create]
+set file [open $netlist_file]
+while {[gets $file line] >= 0} {
+  if {![regexp {^\s*([A-Za-z0-9_]+)\s+\S+\s*\($} $line -> name]} {
+    continue
+  }
+  if {![dict exists $masters $name]} {
+    set master [$db findMaster $name]
+    if {$master ne "NULL" && [regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} $name -> drive flavor]} {
+      set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    }
+    dict set masters $name [expr {$master eq "NULL" ? "" : [$master getArea] / $square_um}]
+  }
+  set area [dict get $masters $name]
+  if {$area ne ""} {
+    incr start_cells
+    set start_area [expr {$start_area + $area}]
+  }
+}
+close $file
+
+set start [expr {$core_area > 0 ? 100.0 * $start_area / $core_area : 0.0}]
+verdict "starting utilization" [expr {$start_cells > 0 && abs($start - 46.0) <= 0.5}] \
+  [format "%d synthesized cells and SRAMs, %.1f um2 over %.1f um2 of core, %.1f%% (46)" \
+    $start_cells $start_area $core_area $start]
+
+# The requirements bound only the start. The final figure is held to the
+# placed design's band, 46 to 56%, so that growth after placement shows.
+set final [expr {$core_area > 0 ? 100.0 * ($logic_area + $macro_area) / $core_area : 0.0}]
+set with_physical [expr {$core_area > 0 ? 100.0 * ($logic_area + $macro_area + $physical_area) / $core_area : 0.0}]
+verdict "final utilization" [expr {$final >= 46.0 && $final <= 56.0}] \
+  [format "%d logic cells %.1f um2 and %d SRAMs %.1f um2 over the core, %.1f%% (46 to 56), %+.1f points on the start; %.1f%% with fill, decap and taps" \
+    $logic_cells $logic_area $macros $macro_area $final [expr {$final - $start}] $with_physical]
+
+puts "check_cells: $failures failed"
+if {$failures > 0} {
+  exit 1
+}
