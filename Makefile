@@ -7,7 +7,7 @@ include tools/tools.mk
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 8
-BUILD        := build/ild
+BUILD        ?= build/ild
 RULES        := build/rules
 SDC          := constraints/ild.sdc
 RTL          := $(sort $(wildcard rtl/*.sv))
@@ -29,11 +29,12 @@ export SDC_FILE      := $(abspath $(SDC))
 export SIGNAL_LAYERS := M2-M7
 
 .PHONY: all synth rules floorplan pdn scan_swap place scan_stitch legalize timing netlist \
+        cts grt drt eco finish gds views \
         restart check check-fails equivalence early ci-flow clean-flow FORCE
 .SECONDEXPANSION:
 .SECONDARY:
 
-all: timing
+all: gds views netlist
 
 # =============================================================================
 # Stage inputs
@@ -51,7 +52,17 @@ place_inputs       := flow/place.tcl flow/libraries.tcl $(SDC) $(BUILD)/scan_swa
 scan_stitch_inputs := flow/scan_stitch.tcl flow/libraries.tcl $(BUILD)/place.odb
 legalize_inputs    := flow/legalize.tcl flow/libraries.tcl $(SDC) $(BUILD)/scan_stitch.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
 timing_inputs      := flow/timing.tcl flow/libraries.tcl $(SDC) $(BUILD)/legalize.odb $(RULES)/layers.tcl
-netlist_inputs     := flow/netlist.tcl $(BUILD)/legalize.odb
+cts_inputs         := flow/cts.tcl flow/corners.tcl $(SDC) $(BUILD)/legalize.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
+grt_inputs         := flow/grt.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(BUILD)/cts.odb \
+                      $(RULES)/padding.tcl $(RULES)/layers.tcl
+drt_inputs         := flow/drt.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(BUILD)/grt.odb \
+                      $(RULES)/padding.tcl $(RULES)/layers.tcl
+eco_inputs         := flow/eco.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(BUILD)/drt.odb \
+                      $(RULES)/padding.tcl $(RULES)/layers.tcl
+finish_inputs      := flow/finish.tcl flow/corners.tcl $(SDC) $(BUILD)/eco.odb $(RULES)/layers.tcl
+netlist_inputs     := flow/netlist.tcl flow/libraries.tcl $(BUILD)/final.odb
+gds_inputs         := scripts/gds_merge.py $(BUILD)/final.def
+views_inputs       := flow/views.tcl flow/libraries.tcl $(SDC) $(BUILD)/final.odb $(BUILD)/final.spef
 
 $(BUILD)/%.stamp: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
@@ -81,9 +92,40 @@ $(RULES)/padding.tcl $(RULES)/layers.tcl: $(RULES)/tracks.tcl
 $(RULES)/tracks.tcl: $(RULES)/rules.stamp
 	$(call layout,flow/derive_rules.tcl,$(RULES)/derive_rules.log)
 
-floorplan pdn scan_swap place scan_stitch legalize: %: $(BUILD)/%.odb
+floorplan pdn scan_swap place scan_stitch legalize cts grt drt eco: %: $(BUILD)/%.odb
 $(BUILD)/%.odb: $(BUILD)/%.stamp
 	$(call layout,flow/$*.tcl,$(BUILD)/$*.log)
+
+# From the tree on, the stages time both modes at once: scan enable is left
+# free, so that hold repair covers the shift paths too.
+$(BUILD)/cts.odb $(BUILD)/grt.odb $(BUILD)/drt.odb $(BUILD)/eco.odb \
+$(BUILD)/final.odb: export ILD_MODE := layout
+
+finish: $(BUILD)/final.odb
+$(BUILD)/final.def $(BUILD)/final.spef: $(BUILD)/final.odb
+$(BUILD)/final.odb: $(BUILD)/finish.stamp
+	$(call layout,flow/finish.tcl,$(BUILD)/finish.log)
+	grep -E '^(wiring faults|tns|wns|worst)' $(BUILD)/finish.log
+
+# GDS: the routed DEF with the kit's cell layouts; the SRAMs stay black boxes
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	klayout -zz -rd tech=$(KLAYOUT_TECH) -rd lefs="$(LEF_FILES)" -rd cells="$(CELL_GDS)" \
+	  -rd allow_empty='fakeram7_.*' -rd top=ild -rd def_in=$(BUILD)/final.def -rd gds_out=$@ \
+	  -r scripts/gds_merge.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	tail -1 $(BUILD)/gds.log
+
+# Hand-off views: each corner's timing view in a session of its own
+VIEW_CORNERS := SS TT FF
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/ild_$(shell echo $(corner) | tr A-Z a-z).lib)
+$(BUILD)/views/ild_%.lib: $(BUILD)/views.stamp
+	mkdir -p $(@D)
+	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) ILD_MODE=func ILD_VIEWS=1 \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
 
 timing: $(BUILD)/timing.rpt
 $(BUILD)/timing.rpt: $(BUILD)/timing.stamp
@@ -98,7 +140,7 @@ $(BUILD)/final.v: $(BUILD)/netlist.stamp
 # make restart STAGE=place redoes that stage and every one after it
 restart:
 	rm -f $(BUILD)/$(STAGE).stamp
-	$(MAKE) timing
+	$(MAKE) all
 
 # =============================================================================
 # Checks
@@ -134,10 +176,63 @@ clean-flow:
 	rm -rf $(BUILD) $(RULES)
 
 # =============================================================================
+# Routed design checks
+# =============================================================================
+
+# The three manufacturability rules, flavors and utilization, and the clock
+# tree, each on the routed design
+check-rules: $(BUILD)/final.def $(RULES)/tracks.tcl
+	$(call layout,scripts/check_layout_rules.tcl,$(BUILD)/check_layout_rules.log)
+	grep -E '^(PASS|FAIL)' $(BUILD)/check_layout_rules.log
+
+check-cells: $(BUILD)/final.def $(BUILD)/synth.v
+	$(call layout,scripts/check_cells.tcl,$(BUILD)/check_cells.log)
+	grep -E '^(PASS|FAIL)' $(BUILD)/check_cells.log
+
+check-clock: $(BUILD)/final.def $(BUILD)/final.spef
+	$(call layout,scripts/check_clock_tree.tcl,$(BUILD)/check_clock_tree.log)
+	grep -E '^(PASS|FAIL|INFO)' $(BUILD)/check_clock_tree.log
+
+check-routed: check-rules check-cells check-clock
+
+# Each check must reject its bad case: a small routed layout that breaks the
+# three rules, a register sixteen buffers behind another, and a copy of the
+# placed DEF turned to SLVT with its upper rows removed
+check-routed-fails: $(RULES)/tracks.tcl $(BUILD)/legalize.odb $(BUILD)/synth.v
+	mkdir -p $(BUILD)/bad_case
+	if CHECK_DEF=$(abspath tests/cases/rule_faults.def) $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash \
+	    scripts/check_layout_rules.tcl > $(BUILD)/bad_case/check_layout_rules.log 2>&1; then \
+	  echo "check_layout_rules passed a bad layout"; exit 1; \
+	fi
+	grep '^FAIL clock trunks' $(BUILD)/bad_case/check_layout_rules.log
+	grep '^FAIL reserved' $(BUILD)/bad_case/check_layout_rules.log
+	grep '^FAIL padding' $(BUILD)/bad_case/check_layout_rules.log
+	if CHECK_DEF=$(abspath tests/cases/clock_chain.def) CHECK_SDC=$(abspath tests/cases/clock_chain.sdc) \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash \
+	    scripts/check_clock_tree.tcl > $(BUILD)/bad_case/check_clock_tree.log 2>&1; then \
+	  echo "check_clock_tree passed a bad tree"; exit 1; \
+	fi
+	grep '^FAIL clk skew' $(BUILD)/bad_case/check_clock_tree.log
+	grep '^FAIL clk insertion delay' $(BUILD)/bad_case/check_clock_tree.log
+	sed -E -e 's/^(    - [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)[LR] /\1SL /' -e '/^ROW ROW_(2[4-9][0-9]|[3-9][0-9][0-9])_/d' \
+	  $(BUILD)/legalize.def > $(BUILD)/bad_case/cells.def
+	if CHECK_DEF=$(abspath $(BUILD)/bad_case/cells.def) $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash \
+	    scripts/check_cells.tcl > $(BUILD)/bad_case/check_cells.log 2>&1; then \
+	  echo "check_cells passed a bad layout"; exit 1; \
+	fi
+	grep '^FAIL SLVT share' $(BUILD)/bad_case/check_cells.log
+	grep '^FAIL outline' $(BUILD)/bad_case/check_cells.log
+	grep '^FAIL starting utilization' $(BUILD)/bad_case/check_cells.log
+	grep '^FAIL final utilization' $(BUILD)/bad_case/check_cells.log
+
+.PHONY: check-rules check-cells check-clock check-routed check-routed-fails
+
+# =============================================================================
 # Simulation and sign-off
 # =============================================================================
 
 include tools/sim.mk
+include tools/scan.mk
 
 SIGNOFF_CONFIG := signoff/ild.toml
 
@@ -148,7 +243,14 @@ ci-bench:
 # What CI runs on every landing
 ci: ci-bench ci-flow
 
-.PHONY: ci ci-bench
+# Every result from the sources: the layout to GDS, the views, the project's
+# own checks and a whole sign-off run. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
+SIGNOFF_JOBS ?= 4
+signoff: all check check-fails check-routed check-routed-fails equivalence scan-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild $(SIGNOFF_ARGS)
+
+.PHONY: ci ci-bench signoff
 
 # Small picture of the placed layout for the README
 picture: $(BUILD)/legalize.odb

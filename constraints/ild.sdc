@@ -7,7 +7,7 @@ set mode func
 if {[info exists ::env(ILD_MODE)]} {
   set mode $::env(ILD_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift layout}} {
   error "ild.sdc: unknown mode $mode"
 }
 
@@ -33,10 +33,14 @@ set_clock_uncertainty -hold  8  [all_clocks]
 
 # Scan enable and test mode are static in both modes: low for functional
 # operation, high for shifting the chains with the resets held inactive.
+# The layout flow leaves scan enable free, so that its hold repair also
+# covers the shift paths at the functional period.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$mode eq "layout"} {
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
@@ -45,7 +49,10 @@ if {$mode eq "func"} {
 # Drivers, loads and derates
 # =============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driver, which their user adds
+if {![info exists ::env(ILD_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay
@@ -108,6 +115,12 @@ set_input_delay  {*}$ring_edge -max $ring_scan_budget [get_ports {scan_in[7]}]
 set_input_delay  {*}$ring_edge -min 0                 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_edge -max $ring_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_edge -min 0                 [get_ports {scan_out[7]}]
+
+# Layout only: scan enable as a core input
+if {$mode eq "layout"} {
+  set_input_delay {*}$core_edge -max $core_scan_budget [get_ports scan_en]
+  set_input_delay {*}$core_edge -min 0                 [get_ports scan_en]
+}
 
 # =============================================================================
 # Crossings and asynchronous resets

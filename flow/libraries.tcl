@@ -1,15 +1,20 @@
 # =============================================================================
-# libraries.tcl : slow-corner Liberty and wire values for every stage
+# libraries.tcl : one corner's Liberty for the stages and views
 # =============================================================================
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
+# SS unless a timing view asks for another corner
+set tag SS
+if {[info exists ::env(VIEW_CORNER)]} {
+  set tag $::env(VIEW_CORNER)
+}
 foreach flavor {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${flavor}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${flavor}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeram7_256x34.lib
 

@@ -1,0 +1,55 @@
+# =============================================================================
+# cts.tcl : clock trees, post-tree setup and hold repair
+# =============================================================================
+
+set build_dir $::env(BUILD_DIR)
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(RULES_DIR)/padding.tcl
+source $::env(RULES_DIR)/layers.tcl
+read_db $build_dir/legalize.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+
+# The kit's clock wire value is about M1's; trunks run on M6 and M7 and
+# leaves mostly on M3 to M5.
+set_wire_rc -clock -layer M5
+set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
+
+# =============================================================================
+# Trees
+# =============================================================================
+
+clock_tree_synthesis -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -min
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 12 -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -min
+
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
+
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1

@@ -1,0 +1,48 @@
+# =============================================================================
+# eco.tcl : last timing and limit repairs on the routed database
+# =============================================================================
+
+set build_dir $::env(BUILD_DIR)
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(RULES_DIR)/padding.tcl
+source $::env(RULES_DIR)/layers.tcl
+read_db $build_dir/drt.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
+
+source $::env(FLOW_DIR)/clock_trunks.tcl
+set_net_routing -layers [join $trunk_layers -] [get_nets [clock_trunks]]
+
+# =============================================================================
+# Violations on extracted wires
+# =============================================================================
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The timer's own unit is the second
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e12}]
+set limits      [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                       + [sta::max_fanout_violation_count]}]
+puts [format "before: setup %.1f ps, hold %.1f ps, limit violations %d" $setup_slack $hold_slack $limits]
+
+# Sign-off extracts afresh and reads each corner alone, so the repair keeps
+# a hold margin that covers the difference seen between the two.
+set hold_margin 8
+if {$setup_slack < 0 || $hold_slack < $hold_margin || $limits > 0} {
+  repair_routed_timing -rounds 2 -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap}
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                  + [sta::max_fanout_violation_count]}]
+puts [format "after: setup %.1f ps, hold %.1f ps, limit violations %d" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] $limits]
+
+write_db $build_dir/eco.odb
