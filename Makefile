@@ -252,10 +252,12 @@ signoff: all check check-fails check-routed check-routed-fails equivalence scan-
 
 .PHONY: ci ci-bench signoff
 
-# Small picture of the placed layout for the README
-picture: $(BUILD)/legalize.odb
+# Small pictures of the placed and routed layouts for the README
+picture: $(BUILD)/legalize.def $(BUILD)/final.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/legalize.def PNG=$(abspath doc/images/ild_placed.png) PIXELS=600 \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def PNG=$(abspath doc/images/ild_routed.png) PIXELS=900 \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture_routed.log 2>&1
 
 .PHONY: picture

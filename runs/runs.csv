@@ -7,3 +7,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,cell_um2,slvt_pct,reco
 2026-12-20T01:15,2026-12-20T01:03,legalize,-0.5,-1.1,not timed,0,not routed,23202,8177,12.0,runs/2026-12-20-grid-drop.rst
 2026-12-20T03:20,2026-12-20T01:10,bench coverage mutants (RTL),,,,,,,,,runs/2026-12-20-bench-mutants.rst
 2026-12-20T02:40,2026-12-20T01:10,logic checks on legalize.def,-0.5,-1.1,not timed,0,not routed,23202,8177,12.0,runs/2026-12-20-placed-logic-checks.rst
+2026-12-20T03:58,2026-12-20T01:10,sign-off (routed),31.5,0,10.8,0,0,23202,8342,14.1,runs/2026-12-20-first-routed.rst
