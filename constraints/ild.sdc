@@ -76,7 +76,7 @@ set ring_edge [at_mean_arrival ring_clk]
 
 # West: fetch, fills, restart
 set fetch_block   [get_ports fetch_bytes*]
-set fetch_control [get_ports {fetch_valid fetch_redirect fetch_flush fetch_exit_valid fetch_exit_byte* fetch_addr* fetch_way_hit*}]
+set fetch_control [get_ports {fetch_valid fetch_redirect fetch_flush fetch_restart_reply fetch_exit_valid fetch_exit_byte* fetch_addr* fetch_way_hit*}]
 set fill_inputs   [get_ports fill_*]
 set west_outputs  [get_ports {fetch_ready restart_*}]
 

@@ -160,6 +160,36 @@ open.
        and the power grid check of the full sign-off run. Record
        ``runs/2026-12-19-grid.rst`` (all shapes of VDD and VSS connected).
        Sign-off grid check: open.
+   * - DR-12
+     - serious
+     - A loop has two blocks, P entered at A and Q ending in a taken branch
+       to A, and a fill has cleared P's marks. The restart at A rises while
+       the fetch unit, which cannot yet have seen it, offers the next pass's
+       P redirected to A. That block was taken as the answer, the real
+       answer followed, and P's instructions were presented twice.
+     - A new input, fetch_restart_reply, marks the fetch unit's answer. Only
+       a block with that bit, fetch_redirect and the address of restart_addr
+       answers a restart, and the loop's own redirect is dropped (spec
+       Section 8.2, interface Section 7.3).
+     - Bench run with a two-block loop whose next pass is offered before the
+       reply. Run ``+test=replies +seed=13``.
+   * - DR-13
+     - serious
+     - The last block of a mapped page was decoded serially up to a taken
+       branch ending at byte 20, so its valid word has no marks past byte 20.
+       On a later pass the branch falls through to whole instructions at
+       bytes 21 to 31. The head waited at byte 21 with 11 bytes for a
+       fifteenth that never came, because the next page is unmapped, and the
+       core hung.
+     - A fast head that stays with fewer than 15 bytes is length-decoded by
+       the serial path's idle decoder. An instruction that fits in the bytes
+       present without an end mark raises a missing mark, and the serial
+       decode delivers it from those bytes (spec Section 5.5). The probe
+       starts from signals that the serial path already reads, so the head
+       loop is unchanged.
+     - Bench run in which the fetch unit stops after such a block. Run
+       ``+test=stream_ends +seed=14``. Synthesis estimate of the clock period:
+       1 ps short before the change, 5 ps to spare after it.
 
 2. Figures found sound
 ======================
@@ -174,3 +204,13 @@ port registers, the pin counts per edge, the outline of about 180 x 120 um,
 a clock insertion delay of about 270 ps with LVT buffers, an IR drop of about
 9 mV at a 40 um strap pitch, and a crossbar wiring demand well below the
 supply.
+
+A later pass over the specification worked through three further cases that
+it already settles. Unmarked instructions before an exit are issued up to the
+exit byte, which counts as an end, so the length check restarts the stream at
+the first of them (interface Section 7.1). A block accepted at the edge at
+which fetch_flush is sampled is kept as the first block of the new stream
+(interface Section 5.3). Two clears of one counter while a snapshot is in
+flight mark that snapshot stale, so a read after them returns 0 or a newer
+count (spec Section 10.3). Runs ``+test=exits +seed=12``,
+``+test=flushes +seed=15`` and ``+test=clears +seed=16`` cover them.

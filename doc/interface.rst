@@ -48,46 +48,47 @@ block's registers.
 
 .. table:: Port list
 
-   ====== ================= === ===== ========= ===============================
-   Side   Port              Dir Width Clock     External delay
-   ====== ================= === ===== ========= ===============================
-   west   fetch_valid       in  1     clk       565 ps input
-   west   fetch_ready       out 1     clk       680 ps output
-   west   fetch_redirect    in  1     clk       565 ps input
-   west   fetch_flush       in  1     clk       565 ps input
-   west   fetch_exit_valid  in  1     clk       565 ps input
-   west   fetch_exit_byte   in  5     clk       565 ps input
-   west   fetch_addr        in  48    clk       565 ps input
-   west   fetch_way_hit     in  4     clk       565 ps input
-   west   fetch_bytes       in  256   clk       500 ps input
-   west   fill_valid        in  1     clk       625 ps input
-   west   fill_set          in  8     clk       625 ps input
-   west   fill_way          in  2     clk       625 ps input
-   west   restart_valid     out 1     clk       680 ps output
-   west   restart_addr      out 48    clk       680 ps output
-   east   slot_valid        out 4     clk       500 ps output
-   east   slot_fault        out 4     clk       500 ps output
-   east   slot_bytes        out 480   clk       500 ps output
-   east   slot_length       out 16    clk       500 ps output
-   east   slot_addr         out 192   clk       500 ps output
-   east   credit_return     in  1     clk       500 ps input
-   south  ring_in_valid     in  1     ring_clk  2.0 ns input
-   south  ring_in_write     in  1     ring_clk  2.0 ns input
-   south  ring_in_addr      in  8     ring_clk  2.0 ns input
-   south  ring_in_data      in  32    ring_clk  2.0 ns input
-   south  ring_out_valid    out 1     ring_clk  2.0 ns output
-   south  ring_out_write    out 1     ring_clk  2.0 ns output
-   south  ring_out_addr     out 8     ring_clk  2.0 ns output
-   south  ring_out_data     out 32    ring_clk  2.0 ns output
-   south  clk               in  1     .         core clock
-   south  rst_n             in  1     .         core reset, asynchronous
-   south  ring_clk          in  1     .         ring clock
-   south  ring_rst_n        in  1     .         ring reset, asynchronous
-   south  scan_en           in  1     .         shift mode only
-   south  test_mode         in  1     .         shift mode only
-   south  scan_in           in  8     .         shift mode only
-   south  scan_out          out 8     .         shift mode only
-   ====== ================= === ===== ========= ===============================
+   ====== =================== === ===== ========= ===============================
+   Side   Port                Dir Width Clock     External delay
+   ====== =================== === ===== ========= ===============================
+   west   fetch_valid         in  1     clk       565 ps input
+   west   fetch_ready         out 1     clk       680 ps output
+   west   fetch_redirect      in  1     clk       565 ps input
+   west   fetch_flush         in  1     clk       565 ps input
+   west   fetch_restart_reply in  1     clk       565 ps input
+   west   fetch_exit_valid    in  1     clk       565 ps input
+   west   fetch_exit_byte     in  5     clk       565 ps input
+   west   fetch_addr          in  48    clk       565 ps input
+   west   fetch_way_hit       in  4     clk       565 ps input
+   west   fetch_bytes         in  256   clk       500 ps input
+   west   fill_valid          in  1     clk       625 ps input
+   west   fill_set            in  8     clk       625 ps input
+   west   fill_way            in  2     clk       625 ps input
+   west   restart_valid       out 1     clk       680 ps output
+   west   restart_addr        out 48    clk       680 ps output
+   east   slot_valid          out 4     clk       500 ps output
+   east   slot_fault          out 4     clk       500 ps output
+   east   slot_bytes          out 480   clk       500 ps output
+   east   slot_length         out 16    clk       500 ps output
+   east   slot_addr           out 192   clk       500 ps output
+   east   credit_return       in  1     clk       500 ps input
+   south  ring_in_valid       in  1     ring_clk  2.0 ns input
+   south  ring_in_write       in  1     ring_clk  2.0 ns input
+   south  ring_in_addr        in  8     ring_clk  2.0 ns input
+   south  ring_in_data        in  32    ring_clk  2.0 ns input
+   south  ring_out_valid      out 1     ring_clk  2.0 ns output
+   south  ring_out_write      out 1     ring_clk  2.0 ns output
+   south  ring_out_addr       out 8     ring_clk  2.0 ns output
+   south  ring_out_data       out 32    ring_clk  2.0 ns output
+   south  clk                 in  1     .         core clock
+   south  rst_n               in  1     .         core reset, asynchronous
+   south  ring_clk            in  1     .         ring clock
+   south  ring_rst_n          in  1     .         ring reset, asynchronous
+   south  scan_en             in  1     .         shift mode only
+   south  test_mode           in  1     .         shift mode only
+   south  scan_in             in  8     .         shift mode only
+   south  scan_out            out 8     .         shift mode only
+   ====== =================== === ===== ========= ===============================
 
 Every output is driven from a register. fetch_ready is a register gated by
 the core reset, as Section 5.1 describes.
@@ -184,9 +185,12 @@ both blocks, with the exit in the second. The exit byte must lie at or after
 the entry byte when both are given in one block.
 
 When a redirected block follows a block without an exit, the instructions
-of the old stream whose end marks are held are issued first. The rest of the
-old stream is dropped, whether it is a partial instruction or whole
-instructions whose end marks are missing with fewer than 15 bytes present.
+of the old stream whose end marks are held are issued first, and a trailing
+partial instruction of the old stream is dropped. A whole instruction of the
+old stream whose end mark is missing, with fewer than 15 bytes present, is
+either dropped with the rest of the old stream or raises a restart at its
+address (Section 7.2). The order is free, because the outcome depends on how
+soon the redirected block follows.
 
 fetch_way_hit must be one-hot when fetch_valid is 1. A block accepted with
 another value is decoded through the serial length path and counted as a
@@ -196,12 +200,19 @@ protocol error (Section 9).
 ---------
 
 fetch_flush is sampled at every edge of clk, whatever fetch_valid and
-fetch_ready are. At an edge where it is 1, every instruction that has not yet
-been presented at the slot outputs is discarded, a pending restart is
-cancelled and any serial episode ends. Slots sampled by the decoders at that
-same edge are delivered. No instruction of the old stream is presented after
-the edge. A block accepted at the same edge as fetch_flush is the first
-block of the new stream and must carry fetch_redirect.
+fetch_ready are. At an edge e where it is 1, every instruction that has not
+yet been presented at the slot outputs is discarded, a pending restart is
+cancelled and any serial episode ends. Slots sampled by the decoders at edge e
+are delivered. No instruction of a block accepted before e is presented after
+e.
+
+A block accepted at edge e itself is kept. It is the first block of the new
+stream and must carry fetch_redirect. It is never dropped for a pending
+restart and never answers one, whatever fetch_restart_reply and fetch_addr
+are. The flush does not delay it: with valid and true stored marks and a
+credit held, its first instruction is presented in the slot group sampled at
+edge e+8. The fetch unit may equally present the new stream's first block at
+any later edge.
 
 6. Slot interface
 =================
@@ -252,13 +263,16 @@ credits are returned without delay.
 7. Restart interface
 ====================
 
+7.1 Restart
+-----------
+
 The block raises restart_valid when the instruction at the head of the stream
 has a missing or wrong end mark. A mark is missing when the block's stored
 word is invalid or fails parity (with the parity check enabled), when the
-block was accepted with a fetch_way_hit that is not one-hot, or when no end
+block was accepted with a fetch_way_hit that is not one-hot, when no end
 mark lies within 15 bytes of the instruction's first byte with 15 bytes
-present. A mark is wrong when the length check (enabled) finds a decoded
-length that differs from the marked length.
+present, or in the case of Section 7.2. A mark is wrong when the length check
+(enabled) finds a decoded length that differs from the marked length.
 
 In a block whose stored word is good, the exit byte counts as an end mark. An
 instruction that ends on the exit byte is then issued, and its length is
@@ -266,12 +280,49 @@ checked like any other, even when the stored word holds no end mark for it.
 
 restart_addr gives the address of the first byte of the faulty instruction.
 The instructions before it are presented, and no instruction at or after it
-is presented until the restart is answered. Every block accepted while the
-restart is pending is dropped, except a block with fetch_redirect set and
-fetch_addr equal to restart_addr, which answers the restart. restart_valid
-falls after the edge at which the answer is accepted, or after an edge at
-which fetch_flush is 1, whichever comes first. A restart that would rise at
-an edge where fetch_flush is 1 does not rise.
+is presented until the restart is answered.
+
+7.2 Unmarked instruction at the end of the bytes
+------------------------------------------------
+
+With the length check enabled, a head instruction that waits for bytes is
+length-decoded from the bytes present. The instruction waits when its block's
+stored word is good, the stream is not in serial mode, and fewer than 15 bytes
+from its first byte are present, none of them an end mark, an exit byte or a
+byte of another stream. When the decoded length fits in the bytes present,
+the end mark is missing, and a restart is raised at the instruction's address
+without waiting for more bytes. So a stream that stops after an instruction
+whose mark is missing (for example before an unmapped page) does not stall.
+
+When no further block is accepted, restart_valid rises after edge
+max(g+3, m+12) at the latest, where g is the edge at which the decoders
+sample the group holding the stream's previous instruction (none for the
+first instruction of a stream) and m is the edge at which the last block was
+accepted. If a later block supplies an end mark
+after the decoded end first, that instruction is issued and the length check
+raises a wrong mark at the same address instead. Which of the two counters
+advances is then free, and the instructions presented are the same. With the
+length check disabled, the head waits for an end mark or 15 bytes.
+
+7.3 Answer
+----------
+
+A restart is answered by a block accepted at an edge at which restart_valid,
+fetch_restart_reply and fetch_redirect are 1, fetch_flush is 0 and fetch_addr
+equals restart_addr. The fetch unit sets fetch_restart_reply only on the first
+block of the stream that it starts at restart_addr in reply to the restart,
+once for each restart, and holds it with that block until the block is
+accepted. The earliest answer is accepted at the first edge after
+restart_valid rises.
+
+Every other block accepted while restart_valid is 1 is dropped. This includes
+a redirected block at restart_addr without fetch_restart_reply, such as the
+fetch unit's own branch back to that address on the next pass of a loop, and a
+block with fetch_restart_reply at another address. While restart_valid is 0,
+fetch_restart_reply is ignored. restart_valid falls after the edge at which
+the answer is accepted, or after an edge at which fetch_flush is 1, whichever
+comes first. A restart that would rise at an edge where fetch_flush is 1 does
+not rise.
 
 The answering block and the blocks after it are decoded by the serial length
 path, one instruction at a time, until the head reaches a block whose stored
@@ -411,6 +462,19 @@ address or resource.
    same edge
    redirected block of another address     the block is dropped and the restart stays
    while a restart is pending              pending
+   redirected block at restart_addr        the block is dropped and the restart stays
+   without fetch_restart_reply while a     pending
+   restart is pending
+   fetch_restart_reply on a block of       the block is dropped and the restart stays
+   another address                         pending
+   fetch_flush and a block accepted at     the block is kept as the first block of the
+   the same edge                           new stream and answers no restart
+   unmarked whole instruction waiting      order is free: a restart for a missing mark,
+   for bytes, and a block that gives it    or the block's end mark issues it and the
+   an end mark                             length check raises a wrong mark
+   unmarked whole instruction waiting      order is free: the instruction is dropped
+   for bytes, and a redirected block       with the old stream, or a restart at its
+                                           address comes first
    fetch_flush while a restart is pending  the restart is cancelled after that edge
    rst_n falling in a cycle with           fetch_ready falls at once, so no block is
    fetch_ready high                        accepted at the next edge
@@ -419,6 +483,8 @@ address or resource.
    no credit held                          no slot group is presented until a credit
                                            returns
    counter clear then read                 0 or a count of events after the clear
+   two or more clears of one counter in    0 or a count of events after the last clear,
+   quick succession, then read             whatever snapshot was in flight
    CONFIG write then core reset            the core requests CONFIG again and uses the
                                            written value
    CONFIG write then ring reset            CONFIG and the core's copy return to 32'h3

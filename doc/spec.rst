@@ -357,7 +357,8 @@ When no end can issue, the first blocking point within the first 15 bytes
 decides. A dead byte is skipped. The head jumps to the next entry byte among
 the present bytes, or past all present bytes, which costs one cycle. A byte
 of a bad block, or 15 present bytes with no end and no dead byte, is a
-missing mark (fast head only). Otherwise the scan waits for more bytes.
+missing mark (fast head only). Otherwise the scan waits for more bytes, and
+the head is probed as Section 5.5 describes.
 
 A missing mark is detected only for the head instruction. Later instructions
 in the same cycle stop at the blocking point and are checked when they reach
@@ -372,7 +373,8 @@ window as dead bytes. After an exit the head sits on a dead byte for one
 cycle. A redirected block arriving into a window that still holds dead bytes
 costs one more cycle for its bytes before the entry, and a trailing partial
 instruction of the old stream meets those dead bytes before its end and is
-skipped with them. When a redirected block is accepted into a window that is
+skipped with them. So is a whole instruction without its end mark, unless the
+probe of Section 5.5 has found it first. When a redirected block is accepted into a window that is
 empty, or emptied in this cycle, the head moves straight to its entry byte
 and the count to 32 less the entry, so a block accepted into an empty window
 keeps the latency of 8 cycles.
@@ -416,6 +418,63 @@ clock. Its budget at SS is given below.
 The budget leaves about 150 ps of the 1,250 ps period. The loop's roughly
 3,000 cells are SLVT, about 6% of the block against the 32% cap. The
 measured slack is entered in Section 17.
+
+5.5 Waiting head probe
+----------------------
+
+The stored word of a block can be valid and still lack the end marks of some
+of its instructions. A serial pass that ends at an exit stores no marks after
+the exit, and a pass that enters at a redirect stores none before the entry.
+When such a block is the last that the fetch unit can send, for example
+before an unmapped page, the head would wait for a fifteenth byte that never
+comes, and the older instructions would hold back the fetch fault. A fast
+head that waits is therefore decoded by the serial path's decoder, which is
+idle in fast mode.
+
+The serial path starts the probe from its idle state in any cycle in which
+the head is in fast mode, 1 to 14 bytes are present, the head does not move
+and the length check is enabled. The start uses only the head, the count and
+the consume signal, which the serial path reads already, so no load is added
+to the head loop. The probe also runs while the head waits for a credit, and
+may then find an instruction that has its end. That is harmless, because the
+scan acts on the result only through the missing-mark term, whose other
+inputs require that no end, dead byte or bad byte lies in the first 15 bytes
+of the head. The steps are listed below, with i the edge that loads the
+head and n the edge at which the probe takes the bytes.
+
+.. table:: Probe of a waiting head
+
+   ====== =====================================================================
+   Edge   Action
+   ====== =====================================================================
+   n      15 bytes at the head and the count taken into the decode registers
+          (n = i+1 when the decoder is idle)
+   n+2    found register loaded when the decoded length is at most the count
+          taken
+   n+3    marker registered in S3 if found and the head still has no end, dead
+          byte or bad byte in its first 15, as for any missing mark
+   n+7    restart_valid and restart_addr loaded at C7, missing mark counted
+   ====== =====================================================================
+
+The probe only adds an OR input to the missing-mark term, which lies off the
+head loop, and the found register is cleared when the head moves. A head
+that moves during the decode drops the probe, and a probe that needs more
+bytes than present is repeated when the count changes. Because the decode
+reads only bytes of its own instruction (Section 7.12), a length that fits in
+the bytes present is exact, whatever the stale bytes past the count hold.
+With correct marks a whole instruction always has its end, so the probe
+raises nothing in normal operation.
+
+When the bytes present end just after the previous group leaves, i is that
+group's S3 edge, and restart_valid rises after the edge at which the decoders
+sample that group plus 3. When the last bytes arrive later, a block accepted
+at edge m is in the window at m+2, n is m+3 and restart_valid rises after
+m+10, or after m+12 when a probe with the old count was still running. The
+interface states the later of the two bounds. If more bytes arrive first and
+bring an end after the decoded end, the scan issues that instruction and the
+checker raises a wrong mark at the same address, so which counter advances
+depends on the arrival. With the length check disabled the marks are trusted
+and no probe runs.
 
 6. Crossbar
 ===========
@@ -883,7 +942,9 @@ The serial path starts on any of the following:
 * A missing mark, which the scan reports with a marker (Section 5.2). The
   word is invalid or cleared, fails parity with the check enabled, or was
   read with a way hit that is not one-hot, or no end mark lies within 15 bytes
-  of the head instruction's first byte with 15 bytes present.
+  of the head instruction's first byte with 15 bytes present, or the probe of
+  a waiting head has found a whole instruction without its end mark
+  (Section 5.5).
 * A wrong mark, which is a checker mismatch in a group that is not serial,
   with the length check enabled.
 * Forced serial mode (CONFIG bit 2), from the next redirected block on.
@@ -902,14 +963,27 @@ Kill clears, at the next edge, everything younger: the window (count 0, head
 at the tail), the FIFO, the write from M2 into the window, the S3, X4, X5 and
 C6 groups, the serial path and the scan's halt. F0 is not cleared by kill. A
 block accepted at the edge that raises the restart is marked squashed as it
-enters F0. fetch_flush clears the slot outputs and restart_valid at the edge
-where it is sampled and sets kill, and the block in F0 after a flush is the
-first block of the new stream.
+enters F0.
 
-A restart is answered when a redirected block with fetch_addr equal to
-restart_addr is accepted. The comparison is made on the ports, and
-restart_valid falls after that edge. Any other block accepted while
-restart_valid is 1 is dropped.
+fetch_flush sampled at edge e loads the slot outputs empty and restart_valid
+low at e and sets kill, which clears the younger stages at e+1. A block
+accepted at e is in F0 after e, where neither the drop nor the squash flag is
+set when fetch_flush is 1, and it has left F0 for M1 when the kill clears
+the stages at e+1. It is therefore kept as the first block of the new stream.
+It reaches the window at e+2, after the kill, and is written into an empty
+window with the head on its entry byte, so the latency of Section 2 holds
+for it. A flush that discarded this block would leave the fetch unit, which
+saw a completed handshake, continuing a stream with no start.
+
+A restart is answered when a block is accepted with fetch_restart_reply,
+fetch_redirect and fetch_addr equal to restart_addr, while restart_valid is 1
+and fetch_flush is 0. The comparison is made on the ports, and restart_valid
+falls after that edge. Any other block accepted while restart_valid is 1 is
+dropped. The address alone cannot identify the answer, because the fetch
+unit, which sees the restart one cycle after it rises, may still present a
+redirected block of its own at the same address, such as the next pass of a
+loop whose entry is the faulty instruction. Taken as the answer, that block
+and the real answer after it would deliver the loop body twice.
 
 8.3 Serial mode
 ---------------
@@ -954,6 +1028,12 @@ that stops sending still delivers its last complete instruction. A checker
 mismatch in a serial group is ignored. The only difference there can come
 from an exit that cuts the instruction short, and an exit that disagrees
 with the decode must not loop.
+
+With a fast head the same states serve the probe of Section 5.5. IDLE takes
+the bytes of a fast head that stays with fewer than 15 bytes, DECODE_FIRST
+returns to IDLE when the head moves, and DECODE_SECOND loads the found
+register and returns to IDLE without a serial end. A probe never queues a
+rewrite.
 
 8.5 Rewrite
 -----------
@@ -1082,10 +1162,17 @@ A ring write to a counter clears its shadow at the write's edge, so a read in
 the next packet returns 0. The write also inverts that counter's clear
 sequence bit, which is synchronized to the core, where the counter is
 cleared when the bit changes. A snapshot updates a shadow only when its
-sequence bit equals the ring's. Two clears of one counter before a snapshot
-has confirmed the first would bring the bit back to its old value, so the
-second clear marks the snapshot in flight as stale, and only a snapshot
-requested after it counts. Events in the 2 to 3 clk cycles after the clear's
+sequence bit equals the ring's, and its update confirms the last clear. Two
+clears of one counter before a snapshot has confirmed the first would bring
+the bit back to its old value, for example when both fall in the two
+ring_clk cycles in which the acknowledge of a snapshot taken before them is
+synchronized. The second clear therefore marks the snapshot in flight as
+stale, and a snapshot captured at the edge of a clear is discarded too. The
+stale flag is cleared when the next request is launched. That request
+reaches the core at least one ring_clk period after the clear's toggle, which
+crosses through a synchronizer of the same depth, so its snapshot holds the
+cleared count. Any number of clears in any spacing thus leaves a read at 0 or
+at a count of later events. Events in the 2 to 3 clk cycles after the clear's
 edge can be lost, as the interface allows.
 
 The age of the count that a read returns is given below.
@@ -1283,7 +1370,7 @@ The pins are placed by side as the next table gives.
    ====== =========================================== ====== ===============
    Side   Ports                                       Pins   Edge length
    ====== =========================================== ====== ===============
-   west   fetch, fill, restart, fetch_ready           378    about 120 um
+   west   fetch, fill, restart, fetch_ready           379    about 120 um
    east   slots, credit_return                        697    about 120 um
    south  ring, clocks, resets, scan_en, test_mode,   106    about 180 um
           scan_in, scan_out
@@ -1541,6 +1628,16 @@ design review that each run covers are listed in ``doc/design_review.rst``.
    +test=random +seed=10       the same with another seed
    +test=decode +seed=11       instructions built from random bytes over every
                                opcode of every map, lengths from the model
+   +test=exits +seed=12        unmarked instructions up to a later exit, inside
+                               the block or in the next one
+   +test=replies +seed=13      a two-block loop whose next pass is offered
+                               while a restart at its entry is pending
+   +test=stream_ends +seed=14  streams that stop after an unmarked whole
+                               instruction, probe of the waiting head
+   +test=flushes +seed=15      blocks accepted at the edge of fetch_flush and
+                               one edge later
+   +test=clears +seed=16       two or three counter clears within one
+                               snapshot round, at every phase
    =========================== ===============================================
 
 16.2 Sign-off

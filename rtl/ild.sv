@@ -20,6 +20,7 @@ module ild #(
   output logic                   fetch_ready,
   input  logic                   fetch_redirect,
   input  logic                   fetch_flush,
+  input  logic                   fetch_restart_reply,
   input  logic                   fetch_exit_valid,
   input  logic [4:0]             fetch_exit_byte,
   input  logic [47:0]            fetch_addr,
@@ -186,7 +187,10 @@ module ild #(
 
   assign fetch_ready  = ready & rst_n_sync;
   assign fetch_accept = fetch_valid & fetch_ready;
-  assign answer       = restart_valid & fetch_redirect & (fetch_addr == restart_addr) & ~fetch_flush;
+  // A redirect to restart_addr can also be the fetch unit's own loop back to
+  // it, so only a block that the fetch unit marks as its reply answers.
+  assign answer       = restart_valid & fetch_restart_reply & fetch_redirect &
+                        (fetch_addr == restart_addr) & ~fetch_flush;
 
   // A block accepted at the edge that raises a restart is younger than the
   // faulty instruction, so it is marked squashed as it enters F0.
@@ -427,6 +431,7 @@ module ild #(
   logic [WINDOW_BYTES-1:0]    serial_end;
   logic                       serial_done;
   logic                       serial_hold;
+  logic                       probe_found;
   logic [POSITION_BITS-1:0]   head;
   logic [COUNT_BITS-1:0]      count;
   logic                       head_serial;
@@ -465,6 +470,7 @@ module ild #(
     .serial_end      (serial_end),
     .serial_done     (serial_done),
     .serial_hold     (serial_hold),
+    .probe_found     (probe_found),
     .head            (head),
     .count           (count),
     .head_serial     (head_serial),
@@ -505,6 +511,8 @@ module ild #(
     .serial_end       (serial_end),
     .serial_done      (serial_done),
     .serial_hold      (serial_hold),
+    .probe_enable     (cfg_length_enable),
+    .probe_found      (probe_found),
     .table_good       (table_good),
     .table_serial     (table_serial),
     .table_rewritable (table_rewritable),

@@ -32,6 +32,7 @@ module ild_scan #(
   input  logic [WINDOW_BYTES-1:0]    serial_end,
   input  logic                       serial_done,
   input  logic                       serial_hold,
+  input  logic                       probe_found,
   output logic [POSITION_BITS-1:0]   head,
   output logic [COUNT_BITS-1:0]      count,
   output logic                       head_serial,
@@ -240,9 +241,12 @@ module ild_scan #(
     issue[2] = ~limit_zero & ~head_serial & usable[2];
     issue[3] = ~limit_zero & ~head_serial & usable[3];
 
+    // The probe result is a register, so it adds one OR input here and
+    // nothing to the head loop. The terms around it confirm that the head
+    // still has no end, dead byte or bad byte in its first 15.
     missing = ~head_serial & ~issue_possible & ~head_dead &
               ((|(first_blocker[MAX_BYTES-1:0] & bads[MAX_BYTES-1:0] & ~kills[MAX_BYTES-1:0])) |
-               (~|blockers[MAX_BYTES-1:0] & present[MAX_BYTES-1]));
+               (~|blockers[MAX_BYTES-1:0] & (present[MAX_BYTES-1] | probe_found)));
     marker  = missing & ~halted & ~kill;
 
     skip = ~kill & ~halted & ~issue_possible &

@@ -32,6 +32,9 @@ module ild_serial_path #(
   output logic                          serial_done,
   output logic                          serial_hold,
 
+  input  logic                          probe_enable,
+  output logic                          probe_found,
+
   input  logic [3:0]                    table_good,
   input  logic [3:0]                    table_serial,
   input  logic [3:0]                    table_rewritable,
@@ -129,6 +132,8 @@ module ild_serial_path #(
   logic [3:0]               decoded_length;
   logic                     decoded_overlong;
   logic                     start_decode;
+  logic                     start_probe;
+  logic                     probing;
   logic [3:0]               truncated_end;
   logic [POSITION_BITS-1:0] end_position;
 
@@ -144,6 +149,14 @@ module ild_serial_path #(
     // a decode from fewer than 15 bytes is retried once more bytes arrive
     start_decode = (state == IDLE) & head_serial & (count != '0) & head_live[0] &
                    (~decode_short | (count != decode_count)) & ~consume & ~serial_hold & ~kill;
+
+    // A fast head that stays with fewer than 15 bytes is decoded too, to find
+    // a whole instruction that lacks its end mark. The scan acts on the result
+    // only while no end, dead byte or bad byte lies in those bytes, so the
+    // start needs none of its loop signals.
+    start_probe = (state == IDLE) & ~head_serial & (count != '0) & ~head_present[MAX_BYTES-1] &
+                  probe_enable & ~probe_found & (~decode_short | (count != decode_count)) &
+                  ~consume & ~kill;
 
     // an exit byte inside the decoded length ends the instruction there
     truncated_end = decoded_length - 4'd1;
@@ -168,12 +181,17 @@ module ild_serial_path #(
     end else begin
       case (state)
         IDLE:
-          if (start_decode)
+          if (start_decode || start_probe)
             state <= DECODE_FIRST;
         DECODE_FIRST:
-          state <= DECODE_SECOND;
+          if (probing && consume)
+            state <= IDLE;
+          else
+            state <= DECODE_SECOND;
         DECODE_SECOND:
-          if (decode_complete) begin
+          if (probing) begin
+            state <= IDLE;
+          end else if (decode_complete) begin
             state      <= DONE;
             serial_end <= W'(1) << end_position;
           end else begin
@@ -197,8 +215,26 @@ module ild_serial_path #(
       decode_short <= ~decode_complete;
   end
 
+  // Probe of a waiting fast head
   always_ff @(posedge clk) begin
-    if (start_decode) begin
+    if (rst || kill) begin
+      probing     <= 1'b0;
+      probe_found <= 1'b0;
+    end else begin
+      if (start_probe)
+        probing <= 1'b1;
+      else if (state == DECODE_SECOND || consume)
+        probing <= 1'b0;
+
+      if (consume)
+        probe_found <= 1'b0;
+      else if (probing && state == DECODE_SECOND)
+        probe_found <= (COUNT_BITS'(truncated_end) < decode_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_decode || start_probe) begin
       decode_bytes  <= head_bytes;
       decode_stop   <= head_stop & head_present;
       decode_count  <= count;
