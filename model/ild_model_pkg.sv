@@ -30,6 +30,7 @@ package ild_model_pkg;
   localparam int STATUS_UNKNOWN = 3;
   localparam int STATUS_SERIAL  = 4;
   localparam int STATUS_MARKED  = 5;  // length check off, boundaries from marks
+  localparam int STATUS_NO_END  = 6;  // no end among the bytes present: a restart must come
 
   localparam int WORD_GOOD    = 0;
   localparam int WORD_MISSING = 1;
@@ -518,6 +519,7 @@ package ild_model_pkg;
   typedef struct {
     logic [47:0]  addr;
     bit           redirect;
+    bit           reply;
     bit           exit_valid;
     logic [4:0]   exit_byte;
     logic [3:0]   way_hit;
@@ -943,7 +945,7 @@ package ild_model_pkg;
       first = -1;
       foreach (expected[i]) begin
         if (expected[i].stream != stream_id) continue;
-        if (first < 0 && expected[i].status == STATUS_UNKNOWN) first = i;
+        if (first < 0 && expected[i].status inside {STATUS_UNKNOWN, STATUS_NO_END}) first = i;
         if (first >= 0) expected[i].optional = 1;
       end
     endfunction
@@ -1152,6 +1154,13 @@ package ild_model_pkg;
       words[record.word_index].pending++;
     endfunction
 
+    // A fast head with no end among fewer than 15 bytes is decoded from the
+    // bytes present; a complete instruction there cannot wait for more bytes
+    function bit decoded_inside(input logic [47:0] start, input int length, input bit overlong,
+                                input int block_index);
+      return stream[block_index].length_check && !overlong && start + 48'(length) <= stream_end();
+    endfunction
+
     function void produce();
       while (stream_open && !stream_ended && !frozen) begin
         logic [47:0]  last;
@@ -1196,13 +1205,14 @@ package ild_model_pkg;
         if (mode == MODE_UNKNOWN) begin
           // A missing word gives true boundaries in either mode
           marked_length(cursor, marked, marked_state);
-          if (marked_state == -1) break;
+          if (marked_state == -1 && !decoded_inside(cursor, true_length, overlong, start_block)) break;
           if (marked_state == STATUS_MISSING) status = STATUS_SERIAL;
         end
         if (mode == MODE_FAST) begin
           marked_length(cursor, marked, marked_state);
-          if (marked_state == -1) break;
-          if (marked_state == STATUS_MISSING) status = STATUS_MISSING;
+          if (marked_state == -1 && !decoded_inside(cursor, true_length, overlong, start_block)) break;
+          if (marked_state == -1) status = STATUS_NO_END;
+          else if (marked_state == STATUS_MISSING) status = STATUS_MISSING;
           else if (marked_state == STATUS_UNKNOWN) status = STATUS_UNKNOWN;
           else if (!stream[start_block].length_check) begin
             status = STATUS_MARKED;
@@ -1271,7 +1281,7 @@ package ild_model_pkg;
           check.addr     = cursor;
           latency_checks.push_back(check);
         end
-        if (status == STATUS_MISSING || status == STATUS_WRONG) begin
+        if (status inside {STATUS_MISSING, STATUS_WRONG, STATUS_NO_END}) begin
           frozen = 1;
           break;
         end
@@ -1420,7 +1430,7 @@ package ild_model_pkg;
       case (status)
         STATUS_MISSING: count(REG_MISSING, 1, -1);
         STATUS_WRONG:   count(REG_WRONG, 1, -1);
-        STATUS_UNKNOWN: begin
+        STATUS_UNKNOWN, STATUS_NO_END: begin
           count(REG_MISSING, 0, -1);
           count(REG_WRONG, 0, -1);
         end

@@ -51,6 +51,7 @@ module ild_tb;
   logic          fetch_ready;
   logic          fetch_redirect = 0;
   logic          fetch_flush = 0;
+  logic          fetch_restart_reply = 0;
   logic          fetch_exit_valid = 0;
   logic [4:0]    fetch_exit_byte = '0;
   logic [47:0]   fetch_addr = '0;
@@ -77,42 +78,43 @@ module ild_tb;
   logic [31:0]   ring_out_data;
 
   ild dut (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .ring_clk         (ring_clk),
-    .ring_rst_n       (ring_rst_n),
-    .scan_en          (scan_en),
-    .test_mode        (test_mode),
-    .scan_in          (scan_in),
-    .scan_out         (scan_out),
-    .fetch_valid      (fetch_valid),
-    .fetch_ready      (fetch_ready),
-    .fetch_redirect   (fetch_redirect),
-    .fetch_flush      (fetch_flush),
-    .fetch_exit_valid (fetch_exit_valid),
-    .fetch_exit_byte  (fetch_exit_byte),
-    .fetch_addr       (fetch_addr),
-    .fetch_way_hit    (fetch_way_hit),
-    .fetch_bytes      (fetch_bytes),
-    .fill_valid       (fill_valid),
-    .fill_set         (fill_set),
-    .fill_way         (fill_way),
-    .restart_valid    (restart_valid),
-    .restart_addr     (restart_addr),
-    .slot_valid       (slot_valid),
-    .slot_fault       (slot_fault),
-    .slot_bytes       (slot_bytes),
-    .slot_length      (slot_length),
-    .slot_addr        (slot_addr),
-    .credit_return    (credit_return),
-    .ring_in_valid    (ring_in_valid),
-    .ring_in_write    (ring_in_write),
-    .ring_in_addr     (ring_in_addr),
-    .ring_in_data     (ring_in_data),
-    .ring_out_valid   (ring_out_valid),
-    .ring_out_write   (ring_out_write),
-    .ring_out_addr    (ring_out_addr),
-    .ring_out_data    (ring_out_data)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .ring_clk            (ring_clk),
+    .ring_rst_n          (ring_rst_n),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .fetch_valid         (fetch_valid),
+    .fetch_ready         (fetch_ready),
+    .fetch_redirect      (fetch_redirect),
+    .fetch_flush         (fetch_flush),
+    .fetch_restart_reply (fetch_restart_reply),
+    .fetch_exit_valid    (fetch_exit_valid),
+    .fetch_exit_byte     (fetch_exit_byte),
+    .fetch_addr          (fetch_addr),
+    .fetch_way_hit       (fetch_way_hit),
+    .fetch_bytes         (fetch_bytes),
+    .fill_valid          (fill_valid),
+    .fill_set            (fill_set),
+    .fill_way            (fill_way),
+    .restart_valid       (restart_valid),
+    .restart_addr        (restart_addr),
+    .slot_valid          (slot_valid),
+    .slot_fault          (slot_fault),
+    .slot_bytes          (slot_bytes),
+    .slot_length         (slot_length),
+    .slot_addr           (slot_addr),
+    .credit_return       (credit_return),
+    .ring_in_valid       (ring_in_valid),
+    .ring_in_write       (ring_in_write),
+    .ring_in_addr        (ring_in_addr),
+    .ring_in_data        (ring_in_data),
+    .ring_out_valid      (ring_out_valid),
+    .ring_out_write      (ring_out_write),
+    .ring_out_addr       (ring_out_addr),
+    .ring_out_data       (ring_out_data)
   );
 
   // ===========================================================================
@@ -136,7 +138,13 @@ module ild_tb;
     end
   end
 
+  // The seed moves the ring clock against the core clock. It is read here,
+  // because this block may start before the one that reads the other plusargs.
   initial begin
+    int phase_seed;
+    phase_seed = 1;
+    if ($value$plusargs("seed=%d", phase_seed)) ;
+    ring_phase = 1.713 + 0.37 * (phase_seed % 5);
     #(ring_phase);
     forever begin
       #(ring_period / 2.0 - SAMPLE_GUARD);
@@ -182,9 +190,14 @@ module ild_tb;
   bit     offer_answer = 0;
   bit     offer_junk = 0;
   int     bubble_percent = 0;
-  int     junk_policy = 0;
+  int     junk_policy = 0;  // 1 path blocks, 2 other address, 3 lookalike, 4 reply elsewhere
+  fetch_t lookalike;
+  bit     reply_noise = 0;
+  bit     flush_reply = 0;
+  bit     flush_gap = 0;
   int     answer_delay_max = 0;
   int     answer_wait = 0;
+  bit     answer_hold = 0;
   int     flush_resume = -1;
   int     offer_upset_index = -1;
   int     offer_upset_bit = 0;
@@ -213,8 +226,13 @@ module ild_tb;
   logic [47:0] restart_seen_addr;
   longint      restart_quiet = 0;
   int          restarts_seen = 0;
+  logic [47:0] restart_addresses [$];
+  longint      restart_slot_before = 0;
+  longint      restart_accept_before = 0;
   longint      answer_edge = -10;
   longint      flush_edge = -10;
+  bit          flush_ready = 0;
+  longint      flush_target_edge = -10;
 
   // Activity
   longint last_slot_cycle = 0;
@@ -243,6 +261,7 @@ module ild_tb;
   // What a run exercised, printed at its end
   int latency_checked = 0;
   int flushes_seen = 0;
+  int flush_blocks = 0;
   int drops_seen = 0;
   int answers_seen = 0;
   int fills_seen = 0;
@@ -260,8 +279,8 @@ module ild_tb;
 
   task automatic finish_run();
     if (errors == 0) begin
-      $display("slots %0d, restarts %0d, answers %0d, drops %0d, flushes %0d, fills %0d",
-               checks, restarts_seen, answers_seen, drops_seen, flushes_seen, fills_seen);
+      $display("slots %0d, restarts %0d, answers %0d, drops %0d, flushes %0d (%0d with a block), fills %0d",
+               checks, restarts_seen, answers_seen, drops_seen, flushes_seen, flush_blocks, fills_seen);
       $display("latency checks %0d, serial groups %0d, optional skipped %0d, faults %0d",
                latency_checked, serial_checked, optional_dropped, faults_seen);
       $display("counter reads %0d (%0d with a lower bound), excess credits %0d, upsets %0d",
@@ -340,6 +359,7 @@ module ild_tb;
     base = {segment.entry[47:5], 5'd0} + 48'(32 * index);
     fetch.addr       = (index == 0) ? segment.entry : base;
     fetch.redirect   = (index == 0);
+    fetch.reply      = 0;
     if (entry_override != '1) begin
       fetch.addr     = entry_override;
       fetch.redirect = 1;
@@ -370,6 +390,9 @@ module ild_tb;
     restart_seen_addr  = restart_addr;
     restart_quiet      = 0;
     restarts_seen++;
+    restart_addresses.push_back(restart_addr);
+    restart_slot_before   = last_slot_cycle;
+    restart_accept_before = last_accept_cycle;
     if (verbose) $display("%0.3f ns: restart at %h after edge %0d", $realtime, restart_addr, rise_edge);
     if (flush_edge == rise_edge) fail("restart rose at an edge with fetch_flush");
     if (answer_edge == rise_edge) fail("restart_valid still high after its answer");
@@ -522,6 +545,7 @@ module ild_tb;
       model.flush();
       flushes_seen++;
       flush_edge     = edge_number;
+      flush_ready    = (fetch_ready === 1'b1);
       restart_active = 0;
     end
 
@@ -601,9 +625,9 @@ module ild_tb;
                      k, addr, length, slot_fault[k], bytes, wanted.addr, wanted.length,
                      wanted.fault, wanted.bytes));
     end
-    if (wanted.status == STATUS_MISSING || wanted.status == STATUS_WRONG)
+    if (wanted.status inside {STATUS_MISSING, STATUS_WRONG, STATUS_NO_END})
       fail($sformatf("instruction %h presented without a restart for its %s mark", wanted.addr,
-                     wanted.status == STATUS_MISSING ? "missing" : "wrong"));
+                     wanted.status == STATUS_WRONG ? "wrong" : "missing"));
     if (wanted.mode == MODE_SERIAL) serial_checked++;
     if (wanted.fault) faults_seen++;
     if (wanted.mode == MODE_SERIAL && group != 1)
@@ -629,17 +653,20 @@ module ild_tb;
     bit     answer;
     bit     candidate;
     fetch = offer;
-    if (verbose) $display("%0.3f ns: accept %h redirect %b exit %b/%0d way %b segment %0d index %0d%s%s",
-                          $realtime, fetch.addr, fetch.redirect, fetch.exit_valid, fetch.exit_byte,
-                          fetch.way_hit, fetch.segment, fetch.index, offer_answer ? " answer" : "",
-                          offer_junk ? " junk" : "");
-    if (fetch_addr !== fetch.addr || fetch_redirect !== fetch.redirect)
+    if (verbose) $display("%0.3f ns: accept %h redirect %b reply %b exit %b/%0d way %b segment %0d index %0d%s%s",
+                          $realtime, fetch.addr, fetch.redirect, fetch.reply, fetch.exit_valid,
+                          fetch.exit_byte, fetch.way_hit, fetch.segment, fetch.index,
+                          offer_answer ? " answer" : "", offer_junk ? " junk" : "");
+    if (fetch_addr !== fetch.addr || fetch_redirect !== fetch.redirect ||
+        fetch_restart_reply !== fetch.reply)
       fail("bench: port values differ from the offer");
+    if (flush_now) flush_blocks++;
+    if (edge_number - flush_edge <= 1 && fetch.redirect) flush_target_edge = edge_number;
     last_block_cycle = edge_number;
     last_accept_cycle = edge_number;
     answer = 0;
     if (restart_valid === 1'b1 && restart_active && !flush_now) begin
-      if (fetch.redirect && fetch.addr == restart_seen_addr) begin
+      if (fetch.redirect && fetch.reply && fetch.addr == restart_seen_addr) begin
         answer = 1;
         if (!model.restart_resolved) fail("bench: answer sent before the restart was placed");
         restart_active = 0;
@@ -657,13 +684,16 @@ module ild_tb;
     end
     if (fetch.redirect === 1'b0 && flush_now) fail("bench: block with the flush lacks a redirect");
 
-    // Fixed latency applies to a redirected block into an empty block
-    candidate = fetch.redirect && !answer && !flush_now && model.expected.size() == 0 &&
+    // Fixed latency applies to a redirected block into an empty block, and to
+    // the first block after a flush, at the flush's edge or the next
+    candidate = fetch.redirect && !answer && model.expected.size() == 0 &&
                 model.pending.size() == 0 && (!model.stream_open || model.stream_ended) &&
                 (model.stream_open ? model.mode == MODE_FAST : model.last_mode == MODE_FAST) &&
                 !model.restart_pending && credits >= 1 && !model.cfg_force &&
-                edge_number - last_fill_cycle > 2 && edge_number - last_drop_cycle > 12 &&
-                edge_number - flush_edge > 2 && edge_number - answer_edge > 12;
+                edge_number - last_fill_cycle > 2 &&
+                (edge_number - flush_edge <= 1 ||
+                 (edge_number - last_drop_cycle > 12 && edge_number - flush_edge > 2 &&
+                  edge_number - answer_edge > 12));
 
     // Soft error in this block's stored word
     if (offer_upset_index >= 0) begin
@@ -738,15 +768,19 @@ module ild_tb;
       end
     end
 
-    // Restart: the answer after a delay, junk blocks meanwhile
+    // Restart: the answer after a delay, junk blocks meanwhile. Only the answer
+    // carries the reply bit, so junk may otherwise look like it.
     if (restart_valid === 1'b1 && !restart_rise_done && rst_n === 1'b1) restart_rise(cycle);
     if (restart_active && !fetch_flush) begin
       if (model.restart_resolved && answer_wait > 0) begin
         answer_wait--;
-      end else if (model.restart_resolved) begin
+      end else if (model.restart_resolved && !answer_hold) begin
         fetch = path_block(model.restart_segment, model.restart_index, model.restart_addr);
+        fetch.reply = 1;
         set_offer(fetch, 1, 0);
       end
+      // The loop's own next block, sent before the fetch unit reacts
+      if (!offering && junk_policy == 3) set_offer(lookalike, 0, 1);
       if (!offering && junk_policy != 0 && rand_below(3) == 0 && model.restart_resolved) begin
         if (junk_policy == 1 && !path_done()) begin
           fetch = path_block(path_segment, path_index, '1);
@@ -758,16 +792,19 @@ module ild_tb;
           fetch.bytes    = block_bytes(fetch.addr);
           fetch.exit_valid = 0;
         end
-        // A junk block must never look like the answer
-        if (!(fetch.redirect && fetch.addr == model.restart_addr)) set_offer(fetch, 0, 1);
+        if (junk_policy == 4) fetch.reply = 1;
+        set_offer(fetch, 0, 1);
       end
       drive_offer();
       return;
     end
 
-    // Next block of the path
-    if (!path_done() && (bubble_percent == 0 || int'(rand_below(100)) >= bubble_percent)) begin
+    // Next block of the path; the reply bit means nothing without a restart
+    if (!path_done() && !(fetch_flush && flush_gap) &&
+        (bubble_percent == 0 || int'(rand_below(100)) >= bubble_percent)) begin
       fetch = path_block(path_segment, path_index, '1);
+      if (reply_noise) fetch.reply = 1'(rand_below(2));
+      if (fetch_flush && flush_reply) fetch.reply = 1;
       if (path[path_segment].upset_index == path_index && !path[path_segment].upset_done &&
           fetch_ready === 1'b1 && restart_valid !== 1'b1) begin
         ild_sram_fault_pkg::upset_pending = 1'b1;
@@ -783,13 +820,14 @@ module ild_tb;
   endfunction
 
   function automatic void drive_offer();
-    fetch_valid      = offering;
-    fetch_redirect   = offering ? offer.redirect : 1'b0;
-    fetch_exit_valid = offering ? offer.exit_valid : 1'b0;
-    fetch_exit_byte  = offering ? offer.exit_byte : 5'd0;
-    fetch_addr       = offering ? offer.addr : 48'd0;
-    fetch_way_hit    = offering ? offer.way_hit : 4'd0;
-    fetch_bytes      = offering ? offer.bytes : 256'd0;
+    fetch_valid         = offering;
+    fetch_redirect      = offering ? offer.redirect : 1'b0;
+    fetch_restart_reply = offering ? offer.reply : 1'b0;
+    fetch_exit_valid    = offering ? offer.exit_valid : 1'b0;
+    fetch_exit_byte     = offering ? offer.exit_byte : 5'd0;
+    fetch_addr          = offering ? offer.addr : 48'd0;
+    fetch_way_hit       = offering ? offer.way_hit : 4'd0;
+    fetch_bytes         = offering ? offer.bytes : 256'd0;
   endfunction
 
   // New bytes for the block on offer, after the test changed the code
@@ -1141,7 +1179,6 @@ module ild_tb;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($test$plusargs("verbose")) verbose = 1;
     rng_seed(seed);
-    ring_phase = 1.713 + 0.37 * (seed % 5);
     model = new();
     model.trace = $test$plusargs("trace");
     if ($value$plusargs("trace_word=%d", model.trace_word)) ;

@@ -1026,10 +1026,16 @@
     step(20);
     expect_counters(0, 1, 0, 1, 5);
 
-    // Forced serial mode: one instruction per group
+    // Forced serial mode: one instruction per group, also while credits are held
     config_write(32'h7);
     run_segment(GOOD_BASE + 48'd4, last, 1);
-    run_segment(GOOD_BASE + 48'd20, last, 1);
+    void'(add_segment(GOOD_BASE + 48'd20, last, 1));
+    step(20);
+    credit_policy = 1;
+    step(60);
+    if (credits != 0) fail($sformatf("%0d credits left in forced serial mode", credits));
+    credit_policy = 0;
+    run_path();
     config_write(32'h3);
     run_segment(GOOD_BASE + 48'd4, last, 1);
     expect_counters(0, 1, 0, 3, 5);
@@ -1119,19 +1125,21 @@
   // Length decode over every opcode of every map
   // ===========================================================================
 
-  localparam logic [47:0] DECODE_BASE = 48'h0000_7770_0000;
+  localparam logic [47:0] DECODE_BASE   = 48'h0000_7770_0000;
+  localparam logic [47:0] CROSSBAR_BASE = 48'h0000_7778_8000;
   localparam logic [7:0]  PREFIXES [12] = '{8'h66, 8'h67, 8'hf0, 8'hf2, 8'hf3, 8'h2e, 8'h3e, 8'h26,
                                             8'h64, 8'h40, 8'h48, 8'h4c};
 
   // Random prefixes, the form bytes of the map, the opcode and random field
   // bytes; the model's decode gives the length
   function automatic logic [47:0] emit_opcode(input logic [47:0] addr, input int map,
-                                              input logic [7:0] opcode);
+                                              input logic [7:0] opcode, input int prefixes = -1);
     logic [7:0]   values [$];
     logic [119:0] window;
     int           length;
     bit           overlong;
-    repeat (rand_below(4) != 0 ? rand_below(4) : rand_range(4, 13)) values.push_back(PREFIXES[rand_below(12)]);
+    if (prefixes < 0) prefixes = rand_below(4) != 0 ? rand_below(4) : rand_range(4, 13);
+    repeat (prefixes) values.push_back(PREFIXES[rand_below(12)]);
     case (map)
       1: values.push_back(8'h0f);
       2: begin values.push_back(8'h0f); values.push_back(8'h38); end
@@ -1155,6 +1163,7 @@
   task automatic test_decode();
     logic [47:0] addr;
     logic [47:0] start;
+    logic [47:0] starts [$];
     int          count;
 
     addr  = DECODE_BASE + 48'd4;
@@ -1165,12 +1174,19 @@
         value = 8'(opcode);
         // Prefix and form bytes of the one-byte map are covered by the other maps
         if (map == 0 && (is_prefix(value) || value inside {8'h0f, 8'hc4, 8'hc5, 8'h62})) continue;
+        if (starts.size() < 4) starts.push_back(addr);
         addr = emit_opcode(addr, map, value);
       end
     end
+
+    // The escapes of maps 0F38 and 0F3A after every prefix count
+    for (int map = 2; map < 4; map++)
+      for (int opcode = 0; opcode < 256; opcode++) addr = emit_opcode(addr, map, 8'(opcode), opcode % 12);
     addr  = emit(addr, 2, 1);
     count = int'(addr - DECODE_BASE) / 64 + 1;
     map_lines(DECODE_BASE, 64 * count, 1);
+    // Past 16 KB the sets repeat, so those lines take another way
+    for (int line = 256; line < count; line++) line_way[longint'(DECODE_BASE[47:6]) + line] = 2;
     $display("decode sweep: %0d bytes", addr - start);
 
     // Serial pass, then the checkers on the stored marks, then entries mid-block
@@ -1179,6 +1195,437 @@
     credit_policy = 2;
     run_segment(start, addr - 1, 1);
     credit_policy = 0;
+
+    // Full groups from a later entry move each instruction to the next slot
+    for (int shift = 1; shift < 4; shift++) run_segment(starts[shift], addr - 1, 1);
+
+    // Groups of lengths 15, 1, 1 and 2 take 19 bytes, so over 64 groups the
+    // 15-byte instruction starts at every window byte. A stream entered with
+    // a whole group in its first block keeps that group's order, so four
+    // entries put it in each slot, and every window byte reaches every byte
+    // of every slot.
+    addr = CROSSBAR_BASE;
+    for (int group = 0; group < 84; group++) begin
+      addr = emit(addr, 15, 0);
+      addr = emit(addr, 1, 0);
+      addr = emit(addr, 1, 0);
+      addr = emit(addr, 2, group == 83);
+    end
+    map_lines(CROSSBAR_BASE, 64 * 25, 3);
+    run_segment(CROSSBAR_BASE, addr - 1, 1);
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [47:0] entry;
+      int          group;
+      group = 0;
+      do begin
+        entry = CROSSBAR_BASE + 48'(19 * group) + (slot == 0 ? 48'd0 : 48'(18 - slot));
+        group++;
+      end while (entry[4:0] > 5'd13);
+      run_segment(entry, addr - 1, 1);
+    end
+    read_counters();
+  endtask
+
+  // ===========================================================================
+  // Exits after code whose marks end earlier
+  // ===========================================================================
+
+  localparam logic [47:0] EXIT_BASE = 48'h0000_8880_2000;
+
+  // Instructions from addr to last_byte inclusive, the final one a branch when asked
+  function automatic logic [47:0] emit_until(input logic [47:0] addr, input logic [47:0] last_byte,
+                                             input int longest, input bit branch);
+    while (addr <= last_byte) begin
+      int length;
+      int left;
+      left   = int'(last_byte - addr) + 1;
+      length = rand_range(1, longest);
+      if (length > left) length = left;
+      addr = emit(addr, length, branch && length == left);
+    end
+    return addr;
+  endfunction
+
+  // A pass over one segment must raise exactly the restarts at the given addresses
+  task automatic expect_restarts(input logic [47:0] entry, input logic [47:0] last, input bit has_exit,
+                                 input logic [47:0] addresses [$], input string what);
+    int first;
+    first = restart_addresses.size();
+    run_segment(entry, last, has_exit);
+    if (restart_addresses.size() - first != addresses.size()) begin
+      fail($sformatf("%s: %0d restarts, expected %0d", what, restart_addresses.size() - first,
+                     addresses.size()));
+    end else begin
+      foreach (addresses[i])
+        if (restart_addresses[first + i] !== addresses[i])
+          fail($sformatf("%s: restart at %h, expected %h", what, restart_addresses[first + i],
+                         addresses[i]));
+    end
+  endtask
+
+  // The first pass exits at a taken branch and stores marks up to it. The
+  // second falls through and exits a few instructions later, inside the block
+  // or in the next one, and the exit byte is the only end the head sees.
+  task automatic test_exits();
+    logic [47:0] good_last;
+    logic [47:0] none [$];
+
+    good_last = write_pairs(GOOD_BASE + 48'd4, 20);
+    map_lines(GOOD_BASE, 512, 3);
+    run_segment(GOOD_BASE + 48'd4, good_last, 1);
+
+    for (int round = 0; round < 16; round++) begin
+      logic [47:0] base;
+      logic [47:0] head;
+      logic [47:0] second_exit;
+      logic [47:0] addr;
+      int          first_exit;
+      int          branch;
+      bit          crossing;
+      bit          check_off;
+
+      base      = EXIT_BASE + 48'(128 * round);
+      crossing  = round % 4 >= 2;
+      check_off = round % 4 == 1;
+      fill_line(base, round % 4);
+
+      // Two instructions or more between the exits, then code to the line's end.
+      // A crossing branch starts in the first block, so that the serial pass
+      // ends at the exit and no instruction starts in the next block before it.
+      if (crossing) begin
+        first_exit  = rand_range(18, 25);
+        head        = base + 48'(first_exit) + 48'd1;
+        second_exit = base + 48'd32 + 48'(rand_range(0, first_exit - 18));
+        branch      = int'(second_exit - head);
+        branch      = rand_range(int'(second_exit - base) - 30, branch < 11 ? branch : 11);
+      end else begin
+        first_exit  = rand_range(4, 18);
+        head        = base + 48'(first_exit) + 48'd1;
+        second_exit = head + 48'(rand_range(2, 11));
+        branch      = rand_range(1, int'(second_exit - head) - 1);
+      end
+      addr = emit_until(base, head - 48'd1, 6, 1);
+      addr = emit_until(addr, second_exit - 48'(branch), 6, 0);
+      addr = emit(addr, branch, 1);
+      void'(emit_until(addr, base + 48'd63, 6, 1));
+
+      // The next block first, so that its word is good and holds no end at the exit
+      if (crossing) run_segment(second_exit + 48'd1, base + 48'd63, 1);
+      run_segment(base, head - 48'd1, 1);
+
+      if (check_off) begin
+        config_write(32'h1);
+        expect_restarts(base, second_exit, 1, none, "exit after stored marks, length check off");
+        config_write(32'h3);
+      end else begin
+        expect_restarts(base, second_exit, 1, '{head}, "exit after stored marks");
+        expect_restarts(base, second_exit, 1, none, "exit after rewritten marks");
+        // The crossing end was merged into the next block's word
+        if (crossing) expect_restarts(base, base + 48'd63, 1, none, "pass over a merged crossing end");
+      end
+      run_segment(GOOD_BASE + 48'd4, good_last, 1);
+    end
+    read_counters();
+  endtask
+
+  // ===========================================================================
+  // Restart replies in a loop
+  // ===========================================================================
+
+  localparam logic [47:0] LOOP_BASE = 48'h0000_8880_4800;
+
+  // A loop of two blocks, P entered at A and Q branching back to A, runs while
+  // P's marks are cleared. The fetch unit sends the loop's next P, a redirect to
+  // A, before it reacts to the restart, and only its reply answers.
+  task automatic test_replies();
+    logic [47:0] good_last;
+
+    good_last = write_pairs(GOOD_BASE + 48'd4, 20);
+    map_lines(GOOD_BASE, 512, 3);
+    run_segment(GOOD_BASE + 48'd4, good_last, 1);
+
+    for (int round = 0; round < 8; round++) begin
+      logic [47:0] base;
+      logic [47:0] entry;
+      logic [47:0] branch_end;
+      int          first;
+      int          drops_before;
+      int          answers_before;
+      int          restarts_before;
+
+      base       = LOOP_BASE + 48'(256 * round);
+      entry      = base + 48'd32 + 48'(rand_range(0, 14));
+      branch_end = base + 48'd64 + 48'(rand_range(3, 28));
+      map_lines(base, 128, round % 4);
+      void'(emit_until(entry, branch_end, 9, 1));
+      run_segment(entry, branch_end, 1);
+      run_segment(entry, branch_end, 1);
+      fill_line(base, round % 4);
+      step(4);
+
+      // Round 0 to 3: the loop's next P at once; 4 and 5: the path's next blocks
+      // at random; 6: the reply bit on blocks of another address; 7: the reply
+      // bit at random on blocks sent while no restart is pending
+      junk_policy      = (round < 4 || round == 7) ? 3 : (round < 6 ? 1 : 4);
+      reply_noise      = (round == 7);
+      answer_delay_max = round % 4;
+      drops_before     = drops_seen;
+      answers_before   = answers_seen;
+      restarts_before  = restart_addresses.size();
+      first = add_segment(entry, branch_end, 1);
+      lookalike = path_block(first, 0, '1);
+      repeat (5) void'(add_segment(entry, branch_end, 1));
+      run_path();
+      junk_policy      = 0;
+      reply_noise      = 0;
+      answer_delay_max = 0;
+
+      if (restart_addresses.size() == restarts_before)
+        fail("loop over cleared marks raised no restart");
+      for (int i = restarts_before; i < restart_addresses.size(); i++)
+        if (restart_addresses[i] !== entry)
+          fail($sformatf("loop restart at %h, expected %h", restart_addresses[i], entry));
+      if (answers_seen == answers_before) fail("loop restart never answered");
+      if (round < 4 && drops_seen == drops_before)
+        fail("no block of the loop was dropped while its restart was pending");
+
+      // Marks rewritten by the reply's serial pass
+      restarts_before = restart_addresses.size();
+      repeat (3) void'(add_segment(entry, branch_end, 1));
+      run_path();
+      if (restart_addresses.size() != restarts_before)
+        fail("loop over rewritten marks raised a restart");
+      run_segment(GOOD_BASE + 48'd4, good_last, 1);
+    end
+    read_counters();
+  endtask
+
+  // ===========================================================================
+  // Streams that stop after an unmarked instruction
+  // ===========================================================================
+
+  localparam logic [47:0] TAIL_BASE = 48'h0000_8880_6000;
+
+  // The block's marks end at an earlier exit. A later pass falls through it and
+  // the fetch unit sends no further block, so the instructions after the exit
+  // have to be found from the bytes present.
+  task automatic test_stream_ends();
+    logic [47:0] good_last;
+    logic [31:0] missing_before;
+    logic [31:0] missing_after;
+    logic [47:0] none [$];
+
+    good_last = write_pairs(GOOD_BASE + 48'd4, 20);
+    map_lines(GOOD_BASE, 512, 3);
+    run_segment(GOOD_BASE + 48'd4, good_last, 1);
+    ring_background = 0;
+
+    for (int round = 0; round < 20; round++) begin
+      logic [47:0] base;
+      logic [47:0] head;
+      logic [47:0] addr;
+      int          exit_byte;
+      bit          partial;
+
+      base      = TAIL_BASE + 48'(64 * round);
+      partial   = round % 2 == 1;
+      exit_byte = rand_range(17, 24);
+      head      = base + 48'(exit_byte + 1);
+      fill_line(base, round % 4);
+
+      // Fewer than 15 bytes after the exit, to the block's end or into a last
+      // instruction that crosses it
+      addr = emit_until(base, head - 48'd1, 6, 1);
+      if (partial) begin
+        addr = emit_until(addr, base + 48'd26, 5, 0);
+        void'(emit(addr, 15, 0));
+      end else begin
+        void'(emit_until(addr, base + 48'd31, 5, 1));
+      end
+      run_segment(base, head - 48'd1, 1);
+
+      if (round < 8) begin
+        // Nothing follows: the restart comes from the bytes present
+        ring_step(70);
+        ring_read(REG_MISSING, missing_before);
+        void'(add_segment(base, base + 48'd31, 0));
+        run_path();
+        if (restart_addresses.size() == 0 || restart_addresses[$] !== head)
+          fail($sformatf("stream stopped after %h raised no restart there", head - 48'd1));
+        else if (restart_rise_edge > restart_slot_before + 3 &&
+                 restart_rise_edge > restart_accept_before + 12)
+          fail($sformatf("restart at %h rose after edge %0d, later than edge %0d or %0d", head,
+                         restart_rise_edge, restart_slot_before + 3, restart_accept_before + 12));
+        ring_step(70);
+        ring_read(REG_MISSING, missing_after);
+        if (missing_after[15:0] != missing_before[15:0] + 16'd1)
+          fail($sformatf("missing marks went from %0d to %0d over one stopped stream",
+                         missing_before[15:0], missing_after[15:0]));
+        // A stream that stops in a crossing instruction rewrites the block only
+        // when the next redirect skips it
+        run_segment(GOOD_BASE + 48'd4, good_last, 1);
+        expect_restarts(base, base + 48'd31, 0, none, "stopped stream over rewritten marks");
+      end else if (round < 18) begin
+        // A redirect follows after a gap: the tail is dropped or restarts first
+        void'(add_segment(base, base + 48'd31, 0));
+        while (!path_done() || offering) step();
+        step(2 * (round - 8));
+        run_segment(GOOD_BASE + 48'd4, good_last, 1);
+      end else begin
+        // Length check off: the head waits for an end, and the redirect drops it
+        config_write(32'h1);
+        void'(add_segment(base, base + 48'd31, 0));
+        while (!path_done() || offering) step();
+        step(40);
+        if (restart_valid === 1'b1) fail("restart from the bytes present with the length check off");
+        run_segment(GOOD_BASE + 48'd4, good_last, 1);
+        config_write(32'h3);
+      end
+    end
+    ring_background = 30;
+    read_counters();
+  endtask
+
+  // ===========================================================================
+  // Flushes with the new stream's first block at the same edge
+  // ===========================================================================
+
+  localparam logic [47:0] FLUSH_BASE = 48'h0000_8880_8a00;
+
+  int flush_window;
+
+  // Flush at a given delay after the old stream's first block is offered; the
+  // target joins the path only now, so it is first offered with the flush, or
+  // one edge later
+  task automatic flush_into(input int old_segment, input logic [47:0] target, input logic [47:0] last,
+                            input int delay, input bit gap);
+    int target_segment;
+    int latency_before;
+    int blocks_before;
+    while (!(offering && offer.segment == old_segment && fetch_ready === 1'b1)) step();
+    step(delay + 1);
+    latency_before = latency_checked;
+    blocks_before  = flush_blocks;
+    target_segment = add_segment(target, last, 1);
+    flush_gap      = gap;
+    flush_resume   = target_segment;
+    flush_at       = cycle + 2;
+    run_path();
+    flush_gap = 0;
+    if (!gap && flush_ready && flush_blocks == blocks_before)
+      fail($sformatf("no block accepted at the flush edge %0d", flush_edge));
+    if (flush_target_edge - flush_edge <= 1 && flush_target_edge >= flush_edge) begin
+      flush_window++;
+      if (latency_checked == latency_before)
+        fail($sformatf("target of the flush at edge %0d was not checked for latency", flush_edge));
+    end
+  endtask
+
+  task automatic test_flushes();
+    logic [47:0] good_last;
+    logic [47:0] target_last;
+    logic [47:0] base;
+    split_t      split_x;
+    split_t      split_y;
+    int          restarts_before;
+    int          answers_before;
+
+    flush_window = 0;
+    good_last   = write_pairs(GOOD_BASE + 48'd4, 30);
+    target_last = write_pairs(FLUSH_BASE + 48'd4, 6);
+    map_lines(GOOD_BASE, 512, 3);
+    map_lines(FLUSH_BASE, 128, 2);
+    run_segment(GOOD_BASE + 48'd4, good_last, 1);
+    run_segment(FLUSH_BASE + 48'd4, target_last, 1);
+    run_segment(GOOD_BASE + 48'd4, good_last, 1);
+
+    // Flush in each cycle of a stream in flight
+    for (int delay = 0; delay < 14; delay++) begin
+      for (int gap = 0; gap < 2; gap++) begin
+        int old_segment;
+        old_segment = add_segment(GOOD_BASE + 48'd4, good_last, 1);
+        flush_into(old_segment, FLUSH_BASE + 48'd4, target_last, delay, gap);
+      end
+    end
+
+    // Flush while a restart is pending; the block at the flush's edge has the
+    // reply bit and the restart's address, and starts a new stream
+    base = FLUSH_BASE + 48'h1000;
+    map_lines(base, 64, 1);
+    for (int round = 0; round < 4; round++) begin
+      int segment;
+      block_splits(split_x, split_y);
+      write_split(base, split_x);
+      run_segment(base, base + 48'd31, 1);
+      write_split(base, split_y);
+      restarts_before = restart_addresses.size();
+      answers_before  = answers_seen;
+      answer_hold     = 1;
+      segment = add_segment(base, base + 48'd31, 1);
+      while (!restart_active) step();
+      step(round);
+      segment      = add_segment(base, base + 48'd31, 1);
+      flush_resume = segment;
+      flush_reply  = 1;
+      flush_at     = cycle + 2;
+      step(2);
+      answer_hold = 0;
+      flush_reply = 0;
+      run_path();
+      if (restart_addresses.size() - restarts_before != 2)
+        fail($sformatf("%0d restarts around a flush with a reply, expected 2",
+                       restart_addresses.size() - restarts_before));
+      if (answers_seen - answers_before != 1)
+        fail($sformatf("%0d answers around a flush with a reply, expected 1",
+                       answers_seen - answers_before));
+      run_segment(GOOD_BASE + 48'd4, good_last, 1);
+    end
+
+    // Flush during a serial episode over fresh lines
+    base = FLUSH_BASE + 48'h2000;
+    for (int round = 0; round < 4; round++) begin
+      logic [47:0] last;
+      int          old_segment;
+      int          answers_start;
+      last = write_crossing(base + 48'd3, 90, 12);
+      for (int line = 0; line < 2; line++) fill_line(base + 48'(64 * line), (round + line) % 4);
+      step(4);
+      answers_start = answers_seen;
+      old_segment   = add_segment(base + 48'd3, last, 1);
+      while (answers_seen == answers_start) step();
+      flush_into(old_segment, FLUSH_BASE + 48'd4, target_last, 4 + 5 * round, round % 2);
+    end
+    if (flush_window != 32)
+      fail($sformatf("%0d targets accepted at a flush's edge or the next, expected 32", flush_window));
+    read_counters();
+  endtask
+
+  // ===========================================================================
+  // Counter clears in quick succession
+  // ===========================================================================
+
+  // Two or three clears of one counter within a snapshot round, at every phase
+  // of the round; every read after them must return 0
+  task automatic test_clears();
+    logic [31:0] value;
+    ring_background = 0;
+    for (int round = 0; round < 24; round++) begin
+      excess_request = 20 + round;
+      while (excess_request > 0) step();
+      step(10);
+      ring_step(30);
+      ring_read(REG_PROTOCOL, value);
+      ring_step(round % 12);
+      ring_send(1, REG_PROTOCOL, 32'h0);
+      if (round % 3 == 1) ring_send(0, REG_PROTOCOL, 32'h0);
+      ring_send(1, REG_PROTOCOL, 32'h0);
+      if (round % 3 == 2) ring_send(1, REG_PROTOCOL, 32'h0);
+      repeat (16) ring_send(0, REG_PROTOCOL, 32'h0);
+      while (ring_queue.size() > 0) ring_step();
+      ring_step(3);
+      if (ring_last_read_data !== 32'h0) fail("counter not zero after quick clears");
+    end
+    ring_background = 30;
     read_counters();
   endtask
 
@@ -1189,17 +1636,22 @@
   task automatic run_test(input string name);
     start_up();
     case (name)
-      "workload": test_workload(4);
-      "aligned":  test_workload(0);
-      "branches": test_branches();
-      "fills":    test_fills();
-      "restarts": test_restarts();
-      "resets":   test_resets();
-      "ring":     test_ring();
-      "credits":  test_credits();
-      "random":   test_random();
-      "decode":   test_decode();
-      default:    fail($sformatf("unknown test %s", name));
+      "workload":    test_workload(4);
+      "aligned":     test_workload(0);
+      "branches":    test_branches();
+      "fills":       test_fills();
+      "restarts":    test_restarts();
+      "resets":      test_resets();
+      "ring":        test_ring();
+      "credits":     test_credits();
+      "random":      test_random();
+      "decode":      test_decode();
+      "exits":       test_exits();
+      "replies":     test_replies();
+      "stream_ends": test_stream_ends();
+      "flushes":     test_flushes();
+      "clears":      test_clears();
+      default:       fail($sformatf("unknown test %s", name));
     endcase
     step(20);
   endtask
