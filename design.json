@@ -68,11 +68,7 @@
       "+test=random +seed=9",
       "+test=random +seed=10",
       "+test=decode +seed=11",
-      "+test=exits +seed=12",
-      "+test=replies +seed=13",
-      "+test=stream_ends +seed=14",
-      "+test=flushes +seed=15",
-      "+test=clears +seed=16"
+      "+test=review +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -138,7 +138,10 @@ open.
        (spec Section 5.4).
      - Placed timing at SS of the head loop's endpoints. Record
        ``runs/2026-12-20-timing-repair.rst`` (scan endpoints at 5.7 ps of
-       slack before the clock tree). Sign-off timing: open.
+       slack before the clock tree). Sign-off timing of the routed design in
+       both modes at SS, TT and FF, records
+       ``runs/2026-12-20-first-routed.rst`` and
+       ``runs/2026-12-20-rtl-freeze.rst``.
    * - DR-10
      - moderate
      - Nets from a tree buffer to the clock gates, and the clk pin on the
@@ -147,8 +150,10 @@ open.
      - Any net of either clock that drives a buffer, an inverter or a clock
        gate is a trunk, and the clock pins are placed on unreserved M7
        tracks.
-     - The report of the three rules from the routed database. Record: open,
-       no routed run yet.
+     - The report of the three rules from the routed database
+       (``make check-routed``), which counts the trunks of both clocks.
+       Records ``runs/2026-12-20-first-routed.rst`` and
+       ``runs/2026-12-20-rtl-freeze.rst``.
    * - DR-11
      - moderate
      - The 5 um channel between two north SRAMs has rows only 1 um long after
@@ -159,7 +164,9 @@ open.
      - The placed-design check in CI, which fails on an unconnected supply,
        and the power grid check of the full sign-off run. Record
        ``runs/2026-12-19-grid.rst`` (all shapes of VDD and VSS connected).
-       Sign-off grid check: open.
+       Sign-off grid and IR checks of the routed design, records
+       ``runs/2026-12-20-first-routed.rst`` and
+       ``runs/2026-12-20-rtl-freeze.rst``.
    * - DR-12
      - serious
      - A loop has two blocks, P entered at A and Q ending in a taken branch
@@ -172,7 +179,7 @@ open.
        answers a restart, and the loop's own redirect is dropped (spec
        Section 8.2, interface Section 7.3).
      - Bench run with a two-block loop whose next pass is offered before the
-       reply. Run ``+test=replies +seed=13``.
+       reply. Run ``+test=review +seed=12``.
    * - DR-13
      - serious
      - The last block of a mapped page was decoded serially up to a taken
@@ -188,8 +195,8 @@ open.
        starts from signals that the serial path already reads, so the head
        loop is unchanged.
      - Bench run in which the fetch unit stops after such a block. Run
-       ``+test=stream_ends +seed=14``. Synthesis estimate of the clock period:
-       1 ps short before the change, 5 ps to spare after it.
+       ``+test=review +seed=12``. Routed timing of the probe's paths, record
+       ``runs/2026-12-20-rtl-freeze.rst``.
 
 2. Figures found sound
 ======================
@@ -212,5 +219,10 @@ the first of them (interface Section 7.1). A block accepted at the edge at
 which fetch_flush is sampled is kept as the first block of the new stream
 (interface Section 5.3). Two clears of one counter while a snapshot is in
 flight mark that snapshot stale, so a read after them returns 0 or a newer
-count (spec Section 10.3). Runs ``+test=exits +seed=12``,
-``+test=flushes +seed=15`` and ``+test=clears +seed=16`` cover them.
+count (spec Section 10.3). Run ``+test=review +seed=12`` covers them.
+
+The same pass found that the plan held only the trunks from the clk port to
+M6 and M7, so the ring_clk tree could route its trunks on M3 to M5 while the
+report, using the same definition, passed. DR-10 had already defined a trunk
+as a net of either clock, and the routed report counts the trunks of both
+(47 of clk and 2 of ring_clk in ``runs/2026-12-20-rtl-freeze.rst``).

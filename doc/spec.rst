@@ -1601,7 +1601,11 @@ the power and IR-drop analysis.
    bench_instructions_per_cycle   4      workload
    ============================== ====== ===========================
 
-The bench runs are listed below by their plusargs. The findings of the
+The bench runs are listed below by their plusargs. The sign-off command
+takes at most 12 runs, so the five directed cases of the second review share
+one run, with both resets between them. Each case also runs alone under its
+own name (``+test=exits``, ``replies``, ``stream_ends``, ``flushes``,
+``clears``). The findings of the
 design review that each run covers are listed in ``doc/design_review.rst``.
 
 .. table:: Bench runs
@@ -1628,16 +1632,14 @@ design review that each run covers are listed in ``doc/design_review.rst``.
    +test=random +seed=10       the same with another seed
    +test=decode +seed=11       instructions built from random bytes over every
                                opcode of every map, lengths from the model
-   +test=exits +seed=12        unmarked instructions up to a later exit, inside
-                               the block or in the next one
-   +test=replies +seed=13      a two-block loop whose next pass is offered
-                               while a restart at its entry is pending
-   +test=stream_ends +seed=14  streams that stop after an unmarked whole
-                               instruction, probe of the waiting head
-   +test=flushes +seed=15      blocks accepted at the edge of fetch_flush and
-                               one edge later
-   +test=clears +seed=16       two or three counter clears within one
-                               snapshot round, at every phase
+   +test=review +seed=12       the cases of the second review in turn, each
+                               after both resets: unmarked instructions up to
+                               a later exit, a two-block loop whose next pass
+                               is offered while a restart at its entry is
+                               pending, streams that stop after an unmarked
+                               whole instruction, blocks accepted at the edge
+                               of fetch_flush and one edge later, and two or
+                               three counter clears within one snapshot round
    =========================== ===============================================
 
 16.2 Sign-off
@@ -1646,17 +1648,40 @@ design review that each run covers are listed in ``doc/design_review.rst``.
 The sign-off configuration is ``signoff/ild.toml``, which includes the locked
 limits ``signoff/ild.limits.toml``. It runs the testbench on the RTL and the
 netlists with coverage and mutants, equivalence, clock-domain crossings,
-timing in both modes at SS and FF with extracted parasitics and 5% OCV, port
-budgets, electrical rules, placement, routing, antennas, the power grid and
-static IR drop, and DRC and LVS.
+timing in both modes at SS, TT and FF with extracted parasitics and 5% OCV,
+port budgets, electrical rules, placement, routing, antennas, the power grid
+and static IR drop, and DRC and LVS. The IR drop feeds each rail over its M9
+straps, as the grid of the level above does.
 
-The project's own scripts cover the rest: a scan shift simulation through
-each chain, a short four-state simulation in which no control output is
-unknown after reset, a check in CI that holds the placed design to the
-floorplan and scan targets, the routed-database report of the three rules,
-and the skew, insertion delay and SLVT share of Sections 13.1 and 5.4. The
-block is flat, with no hardened partition, so flat timing across a hierarchy
-does not apply.
+The project's own scripts cover the rest. Each is run by make and fails once
+on a bad input kept in ``tests/cases/`` (the ``-fails`` targets). They are
+listed below.
+
+.. table:: Project checks
+
+   ======================== ==================================================
+   Target                   Check
+   ======================== ==================================================
+   check, check-fails       placed design against the floorplan and scan
+                            targets (utilization, keep-outs, pin sides, macro
+                            orientation, chains, routing layers)
+   check-rules              routed database: no clock trunk of clk or ring_clk
+                            below M6, nothing on a reserved M7 track, every
+                            pin-dense cell padded (exit criterion B)
+   check-cells              SLVT share, outline, starting and final
+                            utilization
+   check-clock              skew and insertion delay at SS on clk from the
+                            extracted parasitics
+   check-routed-fails       the three checks above on their bad cases
+   scan-flush, -fails       a pattern shifted through every chain of the final
+                            netlist and compared at the scan outputs
+   reset-x, -netlist,       four-state run of the RTL and the netlist in which
+   -fails                   no control output is unknown after reset
+   equivalence              the final netlist proved equal to the RTL
+   ======================== ==================================================
+
+The block is flat, with no hardened partition, so flat timing across a
+hierarchy does not apply.
 
 17. Implementation figures
 ==========================

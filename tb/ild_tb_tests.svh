@@ -1179,7 +1179,7 @@
       end
     end
 
-    // The escapes of maps 0F38 and 0F3A after every prefix count
+    // The escapes of maps 0F38 and 0F3A after 0 to 11 prefixes
     for (int map = 2; map < 4; map++)
       for (int opcode = 0; opcode < 256; opcode++) addr = emit_opcode(addr, map, 8'(opcode), opcode % 12);
     addr  = emit(addr, 2, 1);
@@ -1633,6 +1633,15 @@
   // Dispatch
   // ===========================================================================
 
+  // Both resets between the review cases, so that each starts from a swept
+  // mark array and a default configuration, as in a run of its own
+  task automatic restart_run();
+    step(200);
+    path_segment = path.size();
+    path_index   = 0;
+    start_up();
+  endtask
+
   task automatic run_test(input string name);
     start_up();
     case (name)
@@ -1651,6 +1660,17 @@
       "stream_ends": test_stream_ends();
       "flushes":     test_flushes();
       "clears":      test_clears();
+      "review": begin
+        test_exits();
+        restart_run();
+        test_replies();
+        restart_run();
+        test_stream_ends();
+        restart_run();
+        test_flushes();
+        restart_run();
+        test_clears();
+      end
       default:       fail($sformatf("unknown test %s", name));
     endcase
     step(20);
