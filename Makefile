@@ -170,7 +170,7 @@ equivalence: $(BUILD)/final.v $(BUILD)/synth.v
 early: $(BUILD)/legalize.odb
 	signoff run signoff/ild.toml --early $(BUILD)/legalize.def
 
-ci-flow: legalize check check-fails equivalence early
+ci-flow: legalize check check-fails equivalence early check-routed check-routed-fails scan-checks
 
 clean-flow:
 	rm -rf $(BUILD) $(RULES)
@@ -236,9 +236,10 @@ include tools/scan.mk
 
 SIGNOFF_CONFIG := signoff/ild.toml
 
-# Lock, design rules, every bench run and the mutants, on the sources alone
+# Lock, design rules, every bench run, coverage and the mutants, on the
+# sources alone
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-bench
 
 # What CI runs on every landing
 ci: ci-bench ci-flow
