@@ -64,12 +64,18 @@ netlist_inputs     := flow/netlist.tcl flow/libraries.tcl $(BUILD)/final.odb
 gds_inputs         := scripts/gds_merge.py $(BUILD)/final.def
 views_inputs       := flow/views.tcl flow/libraries.tcl $(SDC) $(BUILD)/final.odb $(BUILD)/final.spef
 
-$(BUILD)/%.stamp: $$($$*_inputs) FORCE
+# Static pattern rules: an implicit rule may serve only once in a chain, and
+# each stage's stamp leads through other stamps.
+STAGES := synth floorplan pdn scan_swap place scan_stitch legalize timing cts grt drt eco finish \
+          netlist gds views
+ODB_STAGES := floorplan pdn scan_swap place scan_stitch legalize cts grt drt eco
+
+$(foreach stage,$(STAGES),$(BUILD)/$(stage).stamp): $(BUILD)/%.stamp: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $($*_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(RULES)/%.stamp: $$($$*_inputs) FORCE
+$(RULES)/rules.stamp: $(RULES)/%.stamp: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $($*_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -92,8 +98,8 @@ $(RULES)/padding.tcl $(RULES)/layers.tcl: $(RULES)/tracks.tcl
 $(RULES)/tracks.tcl: $(RULES)/rules.stamp
 	$(call layout,flow/derive_rules.tcl,$(RULES)/derive_rules.log)
 
-floorplan pdn scan_swap place scan_stitch legalize cts grt drt eco: %: $(BUILD)/%.odb
-$(BUILD)/%.odb: $(BUILD)/%.stamp
+$(ODB_STAGES): %: $(BUILD)/%.odb
+$(foreach stage,$(ODB_STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(BUILD)/%.stamp
 	$(call layout,flow/$*.tcl,$(BUILD)/$*.log)
 
 # From the tree on, the stages time both modes at once: scan enable is left
