@@ -91,7 +91,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	rm -rf $(BUILD)/synth_stages $(BUILD)/rtl
 	mkdir -p $(BUILD)/rtl
 	cp $(RTL) $(BUILD)/rtl/
-	$(call synthesize,$(BUILD),$(addprefix $(BUILD)/rtl/,$(notdir $(RTL))))
+	ILD_MODE=func $(call synthesize,$(BUILD),$(addprefix $(BUILD)/rtl/,$(notdir $(RTL))))
 
 rules: $(RULES)/tracks.tcl
 $(RULES)/padding.tcl $(RULES)/layers.tcl: $(RULES)/tracks.tcl
@@ -99,18 +99,19 @@ $(RULES)/tracks.tcl: $(RULES)/rules.stamp
 	$(call layout,flow/derive_rules.tcl,$(RULES)/derive_rules.log)
 
 $(ODB_STAGES): %: $(BUILD)/%.odb
-$(foreach stage,$(ODB_STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(BUILD)/%.stamp
-	$(call layout,flow/$*.tcl,$(BUILD)/$*.log)
-
 # From the tree on, the stages time both modes at once: scan enable is left
-# free, so that hold repair covers the shift paths too.
-$(BUILD)/cts.odb $(BUILD)/grt.odb $(BUILD)/drt.odb $(BUILD)/eco.odb \
-$(BUILD)/final.odb: export ILD_MODE := layout
+# free, so that hold repair covers the shift paths too. The mode is given on
+# each command line, because a target's own variables would also reach the
+# stages that make builds for it, synthesis among them.
+stage_mode = $(if $(filter cts grt drt eco finish,$1),layout,func)
+
+$(foreach stage,$(ODB_STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(BUILD)/%.stamp
+	ILD_MODE=$(call stage_mode,$*) $(call layout,flow/$*.tcl,$(BUILD)/$*.log)
 
 finish: $(BUILD)/final.odb
 $(BUILD)/final.def $(BUILD)/final.spef: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/finish.stamp
-	$(call layout,flow/finish.tcl,$(BUILD)/finish.log)
+	ILD_MODE=$(call stage_mode,finish) $(call layout,flow/finish.tcl,$(BUILD)/finish.log)
 	grep -E '^(wiring faults|tns|wns|worst)' $(BUILD)/finish.log
 
 # GDS: the routed DEF with the kit's cell layouts; the SRAMs stay black boxes
