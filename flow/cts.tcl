@@ -17,6 +17,20 @@ set_wire_rc -clock -layer M5
 set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
 
 # =============================================================================
+# Clock gates
+# =============================================================================
+
+# The byte queue's clock gates sit far ahead of the registers that start
+# their enable paths, so those paths have the least time of any. The SLVT
+# gate takes the enable about 25 ps later at SS than the RVT one that the
+# RTL names.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+  }
+}
+
+# =============================================================================
 # Trees
 # =============================================================================
 
