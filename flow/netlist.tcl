@@ -4,7 +4,7 @@
 
 set build_dir $::env(BUILD_DIR)
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $build_dir/legalize.odb
+read_db $build_dir/final.odb
 
 set block [ord::get_db_block]
 set physical {}
