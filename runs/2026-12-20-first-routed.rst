@@ -3,9 +3,9 @@
    2026-12-20-first-routed.rst : first routed pass and sign-off run
    ===========================================================================
 
-=================================================
+==================================================
 Run 2026-12-20T03:58 : First Routed Pass, Sign-off
-=================================================
+==================================================
 
 1. Layout
 =========
@@ -58,20 +58,20 @@ The main figures of the run are listed below.
 
 .. table:: Sign-off figures
 
-   ============================== ===================== ==================
-   Figure                         func                  shift
-   ============================== ===================== ==================
-   setup slack SS / TT / FF       31.5 / 243.5 / 324.0  1007 / 1072 / 1107
-   hold slack SS / TT / FF        33.3 / 21.8 / 10.8    33.3 / 21.8 / 10.8
-   clock latency, skew (SS)       196.1 ps, 13.3 ps
-   port skew                      5.1 ps
-   clock slew at typical          29.0 ps
-   power, workload                39.9 mW (SRAMs 27.9 mW)
-   static IR drop                 0.65% (4.5 mV)
-   router violations, DRC         0, 0 (41,694 markers of stock rules)
-   placed cells, utilization      56,121, 49.3%
-   wire length                    476,310 um
-   ============================== ===================== ==================
+   ============================== ========================== ==================
+   Figure                         func                       shift
+   ============================== ========================== ==================
+   setup slack SS / TT / FF       31.5 / 243.5 / 324.0       1007 / 1072 / 1107
+   hold slack SS / TT / FF        33.3 / 21.8 / 10.8         33.3 / 21.8 / 10.8
+   clock latency, skew (SS)       196.1 ps, 13.3 ps          .
+   port skew                      5.1 ps                     .
+   clock slew at typical          29.0 ps                    .
+   power, workload                39.9 mW (SRAMs 27.9 mW)    .
+   static IR drop                 0.65% (4.5 mV)             .
+   router violations, DRC         0, 0 (41,694 stock marks)  .
+   placed cells, utilization      56,121, 49.3%              .
+   wire length                    476,310 um                 .
+   ============================== ========================== ==================
 
 Slacks are in ps. The IR drop feeds each rail over its M9 straps, as the
 grid above the block would, and rests on the SRAMs' estimated 1.2 mW each,
