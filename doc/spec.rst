@@ -1686,69 +1686,91 @@ hierarchy does not apply.
 17. Implementation figures
 ==========================
 
-The figures below exist only after the runs. They are taken from the run
-records in ``runs/`` and from the sign-off command's bench runs, each named
-with its run, and a figure stays open until a run has produced it. The RTL is not frozen, so the figures are replaced as
-later runs are recorded.
+17.1 RTL freeze
+---------------
 
-The synthesized cells of run 2026-12-20T01:05
-(``runs/2026-12-20-timing-repair.rst``, WINDOW_BYTES = 64) are compared
-with the plan below. Synthesis optimizes across module borders, so the top
-level holds logic of the units next to it, among them the way select and the
-F0 and M1 registers.
+The RTL is frozen at the commit that records run 2026-12-20T07:18
+(``runs/2026-12-20-rtl-freeze.rst``). It contains the fixes of the second
+review (DR-12, DR-13), after which the routed timing, the sign-off report and
+coverage called for no further RTL change. A later RTL change needs a reason
+from a report, a review or a failing test, and its commit gives it. The
+frozen outline is listed below. It is derived by the floorplan stage from the
+synthesized area at 46% utilization and 1.5:1, so it is given here as
+measured.
+
+.. table:: Frozen outline
+
+   ========= ============ ============= =============
+   Outline   Width (um)   Height (um)   Area (um2)
+   ========= ============ ============= =============
+   die       197.424      134.730       26,599
+   core      188.78       126.09        23,804
+   ========= ============ ============= =============
+
+17.2 Synthesis
+--------------
+
+The synthesized cells of the frozen RTL are compared with the plan below.
+Synthesis optimizes across module borders, so the top level holds logic of
+the units next to it, among them the way select and the F0 and M1
+registers. Synthesis builds the design at two efforts and keeps the one that
+rates better by its layout estimate. Once the new fetch input had its port
+budget, it kept the build of lower effort, and the count rose from 48,278
+cells (the same RTL with that input untimed) to 52,607.
 
 .. table:: Synthesized cells by unit
 
    ==================== =========================================== ======= ===========
    Unit                 Modules                                     Planned Synthesized
    ==================== =========================================== ======= ===========
-   Mark array           ild_mark_array, ild_mark_sram               1,000   593
+   Mark array           ild_mark_array, ild_mark_sram               1,000   623
    Way select           ild_way_select (in the top level)           600     .
-   Byte queue           ild_byte_queue                              5,500   6,935
-   Scan                 ild_scan                                    2,000   1,229
-   Crossbar             ild_crossbar                                19,000  17,590
-   Length checkers      ild_slot_check, ild_length_check,           14,000  5,632
+   Byte queue           ild_byte_queue                              5,500   7,222
+   Scan                 ild_scan                                    2,000   1,470
+   Crossbar             ild_crossbar                                19,000  19,557
+   Length checkers      ild_slot_check, ild_length_check,           14,000  6,106
                         ild_length_decode (four)
-   Serial path          ild_serial_path (with its decoder)          6,000   4,720
-   Ring node            ild_ring_node, ild_error_counters,          1,500   1,536
+   Serial path          ild_serial_path (with its decoder)          6,000   4,905
+   Ring node            ild_ring_node, ild_error_counters,          1,500   1,605
                         ild_config_sync
    Reset synchronizers  ild_reset_sync                              200     11
-   Top level            ild                                         .       9,656
-   Total                                                            49,800  47,902
+   Top level            ild                                         .       11,108
+   Total                                                            49,800  52,607
    ==================== =========================================== ======= ===========
 
-The implementation results are listed below against their targets. Placed
-timing is at SS with ideal clocks, 5% OCV and 38 ps of setup uncertainty,
-before the clock tree, with the setup repair of the legalization stage.
+17.3 Results
+------------
+
+The results of the frozen design are listed below against their targets.
+Timing is the sign-off command's, on the routed layout with extracted
+parasitics, 5% OCV and 38 ps of setup uncertainty, in both modes. Figures
+that rest on the SRAMs' estimated power or their typical-only Liberty view are
+estimates.
 
 .. table:: Implementation results
 
-   ============================ ================ ===================== =======================
-   Figure                       Target or plan   Measured              Run
-   ============================ ================ ===================== =======================
-   core area                    about 21,500 um2 23,202 um2            2026-12-20T01:05
-   cells and SRAMs in the core  46%              46.0%                 2026-12-20T00:02
-   cells after legalization     .                54,347                2026-12-20T01:05
-   placed WNS at SS             0 ps (sign-off)  -0.5 ps               2026-12-20T01:05
-   placed TNS at SS             0 ps (sign-off)  -1.1 ps               2026-12-20T01:05
-   head loop (scan) slack at SS about 150 ps     5.7 ps                2026-12-20T01:05
-   SLVT share                   32% at most      12.0%                 2026-12-20T01:05
-   global route overflow        0                0                     2026-12-20T01:05
-   hold at SS and FF            0 ps             open                  .
-   clock skew at SS             80 ps at most    open                  .
-   clock insertion delay at SS  350 ps at most   open                  .
-   static IR drop (estimate)    3% per rail      1.49% VDD, 1.55% VSS  2026-12-20T01:15
-   bench_bytes_per_cycle        32               32                    bench, 2026-12-20T03:20
-   bench_instructions_per_cycle 4                4                     bench, 2026-12-20T03:20
-   ============================ ================ ===================== =======================
+   ============================== ================ ======================== ==================
+   Figure                         Target or plan   Measured                 Run
+   ============================== ================ ======================== ==================
+   cells and SRAMs in the core    46% at the start 45.9%                    2026-12-20T07:18
+   utilization, routed            .                50.0% (cells and SRAMs)  2026-12-20T07:18
+   logic cells, routed            .                64,484                   2026-12-20T07:18
+   setup slack, func, SS          0 ps             15.4 ps                  2026-12-20T07:18
+   hold slack, worst corner       0 ps             11.0 ps (FF)             2026-12-20T07:18
+   clock skew at SS on clk        80 ps at most    37.4 ps                  2026-12-20T07:18
+   insertion delay at SS on clk   350 ps at most   300.9 ps                 2026-12-20T07:18
+   SLVT share                     32% at most      14.2%                    2026-12-20T07:18
+   global route overflow          0                0                        2026-12-20T07:18
+   router violations, DRC         0                0, 0                     2026-12-20T07:18
+   static IR drop (estimate)      3% per rail      0.63% (4.4 mV)           2026-12-20T07:18
+   power, workload (estimate)     .                40.3 mW                  2026-12-20T07:18
+   bench_bytes_per_cycle          32               32                       2026-12-20T07:18
+   bench_instructions_per_cycle   4                4                        2026-12-20T07:18
+   ============================== ================ ======================== ==================
 
-Without the setup repair, run 2026-12-20T01:05 placed at -106.7 ps, with its
-worst paths from a checker's decode register into the credit counter and
-from the byte queue's segment flags into the head register. The head loop
-is therefore well past the budget of Section 5.4 before repair, and its
-margin of 5.7 ps after repair rests on sizing and threshold swaps
-(``runs/2026-12-20-timing-repair.rst``). Hold, the clock tree, routing and IR
-drop have not been run.
+The skew and insertion delay are the project's own measurement without
+derates (``make check-clock``). The sign-off command's figures with derates
+are given in the run record.
 
 18. References
 ==============

@@ -12,58 +12,85 @@ missing or wrong mark sends the stream through a serial length path, which
 decodes one instruction at a time, rewrites the marks and restarts the
 stream. The block is placed flat on ASAP7 at 800 MHz (1.25 ns at SS).
 
-![Placed layout](doc/images/ild_placed.png)
+![Routed layout](doc/images/ild_routed.png)
 
-The picture shows the legalized layout of run 2026-12-20T01:05: the SRAM
-groups at the west end, north (half 0) and south (half 1), the standard cells
-east of them, and the M9 straps. It is made by `make picture`.
+The picture shows the routed layout of run 2026-12-20T07:18: the SRAM groups
+at the west end, north (half 0) and south (half 1), the standard cells east
+of them, the pins on the west, east and south edges and the M9 straps. It is
+made by `make picture`, which also draws the placed layout
+(`doc/images/ild_placed.png`).
 
 ## Status
 
-The design is **not signed off**. It is placed at the full size, with scan
-flops and stitched chains, and its placed slow-corner timing meets the
-period. The clock tree, routing, GDS and a full sign-off run have not been
-done yet. Open items are listed in `signoff/pending`.
+The RTL is frozen (specification, Section 17.1), with the outline below. A
+later RTL change needs a reason from a report, a review or a failing test,
+and its commit gives it.
 
-The targets of the specification against the measured results are listed
-below. Each figure names the run that gave it (records in `runs/`).
+| Outline | Width | Height | Area |
+|---|---|---|---|
+| die | 197.424 um | 134.730 um | 26,599 um2 |
+| core | 188.78 um | 126.09 um | 23,804 um2 |
+
+The figures below come from the sources of commit f3f4b93 (later commits
+change only documents and records), whose routed layout went through a whole
+run of the sign-off command (run 2026-12-20T07:18, record
+`runs/2026-12-20-rtl-freeze.rst`). The run ended in **SIGNOFF PASS**, and
+the project's own checks pass on the same layout. The build folder had been
+rebuilt from the sources just before that run; a `make signoff` from a clean checkout of this commit is under way, and its result will be added here.
+
+The block is flat, with no hardened partition, so flat timing across a
+hierarchy does not apply.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS (placed, ideal clocks, 5% OCV, 38 ps uncertainty) | WNS >= 0 (-62 ps at placement) | WNS -0.5 ps, TNS -1.1 ps | 2026-12-20T01:05 |
-| Hold uncertainty 8 ps, hold at SS and FF | slack >= 0 | not timed (no clock tree) | |
-| Throughput | 32 bytes, 4 instructions per cycle | 32.00 bytes, 4.00 instructions per cycle | 2026-12-20T03:20 (bench) |
-| Latency, west to east | at most 10 cycles, fixed | 8 cycles, asserted on every qualifying fetch | 2026-12-20T03:20 (bench) |
-| SLVT share | at most 32% of cells | 12.0% | 2026-12-20T01:05 |
-| Synthesized size | about 50,000 instances | 47,902 cells, 8,251 registers | 2026-12-20T01:05 |
-| Outline | rectangle 1.5:1, 46% start | core 186.4 x 124.5 um, 46% | 2026-12-20T01:05 |
-| Skew, insertion delay at SS | 80 ps, 350 ps | not measured (no clock tree) | |
-| Static IR drop per rail | 3% | estimate 1.49% VDD, 1.55% VSS (SS, default activity) | 2026-12-20T01:15 |
-| Port budgets | 500 to 680 ps, ring 2.0 ns | met in the placed timing above | 2026-12-20T01:05 |
-| Manufacturability rules | trunks M6/M7, padding, every fourth M7 track empty | padding and reserved tracks held at placement; trunks not built yet | 2026-12-20T01:05 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.2% of branches | 2026-12-20T03:20 (bench) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control | 2026-12-20T03:20 (bench) |
+| Clock at SS, func (extracted, 5% OCV, 38 ps uncertainty) | setup slack >= 0 | 15.4 ps (TT 230.5, FF 305.2; shift mode 912 ps) | 2026-12-20T07:18 |
+| Hold, both modes, SS, TT and FF | slack >= 0 | 11.0 ps (FF; SS 24.4, TT 16.9) | 2026-12-20T07:18 |
+| Throughput | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 2026-12-20T07:18 |
+| Latency, west to east | at most 10 cycles, fixed | 8 cycles, asserted on every qualifying fetch | 2026-12-20T07:18 |
+| Skew, insertion delay at SS on clk | 80 ps, 350 ps | 37.4 ps, 300.9 ps (own script, no derates) | 2026-12-20T07:18 |
+| SLVT share | at most 32% of cells | 14.2% | 2026-12-20T07:18 |
+| Synthesized size | about 50,000 instances | 52,607 cells, 8,253 registers | 2026-12-20T07:18 |
+| Outline | rectangle 1.5:1, 46% start | 1.497:1, 45.9% at the start, 50.0% routed | 2026-12-20T07:18 |
+| Static IR drop per rail | 3% | 0.63%, 4.4 mV (estimate: SRAM power estimated) | 2026-12-20T07:18 |
+| Manufacturability rules | trunks M6/M7, padding, every fourth M7 track empty | held in the routed database (own report) | 2026-12-20T07:18 |
+| Router violations, DRC, LVS | none | 0, 0, clean | 2026-12-20T07:18 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | 2026-12-20T07:18 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 in control | 2026-12-20T07:18 |
+| Scan flush, reset state | every chain, no unknown control output | 8 chains flushed, all control outputs known | 2026-12-20T07:18 |
+
+Open items are listed in `signoff/pending`. One row stays there: the locked
+cell count (100,000) is twice the specification's plan of 50,000, so the size
+bar that it sets is looser than the specification's.
 
 ## Tools
 
 The project needs the machine's sign-off command `signoff`, which judges
 every result, and the team's synthesis, layout, simulation and equivalence
 tools, described with their versions and the step each runs in
-`tools/README.rst`. Pictures use OpenROAD. Nothing else is installed beyond
-what `.ci/run` installs.
+`tools/README.rst`. Pictures use OpenROAD, and KLayout merges the GDS.
+Nothing else is installed beyond what `.ci/run` installs.
 
 ## Use
 
 The test command, which CI runs on every landing (lock, design rules, every
-bench run and the mutants, then the flow through legalization with the
-floorplan check, the equivalence check and the early sign-off run):
+bench run, coverage and the mutants, then the flow to the routed netlist with
+the floorplan check, the equivalence check, the early sign-off run on the
+placed DEF, the routed-design checks and the scan runs):
 
     $ make ci
 
-Other targets: `make timing` (synthesis to the placed timing report),
-`make check`, `make equivalence`, `make early`, `make sim` (every bench run in
-both simulators), `make picture`. Each layout stage saves its database in
-`build/ild/` and is redone only when the content of its inputs changes.
+`make signoff` rebuilds every result from a clean checkout, from synthesis to
+the GDS and the hand-off views, runs the project's own checks and then a
+whole run of the sign-off command (about an hour). `SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv` after a change that moves the figures.
+
+Other targets: `make all` (GDS in `build/ild/final.gds`, the final netlist,
+DEF and SPEF, and in `build/ild/views/` the LEF, the SDC and a Liberty view for
+each of SS, TT and FF), `make check`, `make check-routed`, `make scan-checks`,
+`make equivalence`, `make early`, `make sim` (every bench run in both
+simulators), `make picture`, `make restart STAGE=name`. Each layout stage
+saves its database in `build/ild/` and is redone only when the content of its
+inputs changes. The whole flow takes about four minutes at 8 threads.
 `build/` should be a link to a folder outside the checkout.
 
 ## Contents
@@ -72,7 +99,7 @@ both simulators), `make picture`. Each layout stage saves its database in
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file (top `ild`) |
 | `tb/`, `model/`, `tests/` | self-checking testbench, reference model, test inputs |
-| `constraints/` | SDC for the modes func and shift |
+| `constraints/` | SDC for the modes func and shift, and the layout flow |
 | `flow/`, `scripts/` | layout scripts, one per stage, and the project's own checks |
 | `tools/` | tool-specific scripts and command lines |
 | `signoff/` | sign-off configuration, locked limits, open items |
