@@ -143,3 +143,18 @@ Setup at SS has 15.4 ps of margin and rests on the SLVT clock gates; the
 enables of the byte queue's gates remain the design's latest paths. The
 insertion delay measured by the project's script (300.9 ps) is 49 ps under
 its limit.
+
+5. Rebuild from a clean checkout
+================================
+
+``make signoff SIGNOFF_JOBS=5`` in a fresh clone of commit 9012413, with
+``build`` linked to an empty folder, rebuilt every result from synthesis to
+the GDS and the views, ran the project's checks (all passed, each bad case
+rejected) and a whole sign-off run, in 46 minutes. The routed DEF equals that
+of the run above to the byte, and CI's flow on the same commit gives it too.
+The excerpt of the report is given below.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ild: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

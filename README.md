@@ -36,7 +36,10 @@ change only documents and records), whose routed layout went through a whole
 run of the sign-off command (run 2026-12-20T07:18, record
 `runs/2026-12-20-rtl-freeze.rst`). The run ended in **SIGNOFF PASS**, and
 the project's own checks pass on the same layout. The build folder had been
-rebuilt from the sources just before that run; a `make signoff` from a clean checkout of this commit is under way, and its result will be added here.
+rebuilt from the sources just before that run. `make signoff` from a clean
+checkout of commit 9012413 then rebuilt the same layout (its DEF equal to the
+byte) and ended in SIGNOFF PASS in 46 minutes, with the record check holding
+every figure to `runs/signoff.csv`, so the design is **signed off**.
 
 The block is flat, with no hardened partition, so flat timing across a
 hierarchy does not apply.
@@ -61,6 +64,19 @@ hierarchy does not apply.
 Open items are listed in `signoff/pending`. One row stays there: the locked
 cell count (100,000) is twice the specification's plan of 50,000, so the size
 bar that it sets is looser than the specification's.
+
+Known weaknesses, none of which fails a check:
+
+- Setup at SS has 15.4 ps of margin. The latest paths end at the enables of
+  the byte queue's clock gates, whose clock arrives about 170 ps before that
+  of the registers that start them; the SLVT gates give them their margin.
+- The SRAMs' power (1.2 mW each) is an estimate, and their Liberty view is
+  typical only, so the IR drop, the power and the timing through them are
+  estimates.
+- Four mutants survive the bench: the mark array's clear queue index, a
+  CONFIG reload in every cycle, a copy gate's test enable, and the serial
+  decoder's kill flag held low. Two of them, applied by hand, passed every
+  bench run, and no test that tells them from the design has been found.
 
 ## Tools
 
