@@ -25,6 +25,7 @@ export PLATFORM_DIR THREADS
 export BUILD_DIR     := $(abspath $(BUILD))
 export RULES_DIR     := $(abspath $(RULES))
 export FLOW_DIR      := $(abspath flow)
+export TOOLS_DIR     := $(abspath tools)
 export SDC_FILE      := $(abspath $(SDC))
 export SIGNAL_LAYERS := M2-M7
 
@@ -52,14 +53,16 @@ place_inputs       := flow/place.tcl flow/libraries.tcl $(SDC) $(BUILD)/scan_swa
 scan_stitch_inputs := flow/scan_stitch.tcl flow/libraries.tcl $(BUILD)/place.odb
 legalize_inputs    := flow/legalize.tcl flow/libraries.tcl $(SDC) $(BUILD)/scan_stitch.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
 timing_inputs      := flow/timing.tcl flow/libraries.tcl $(SDC) $(BUILD)/legalize.odb $(RULES)/layers.tcl
-cts_inputs         := flow/cts.tcl flow/corners.tcl $(SDC) $(BUILD)/legalize.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
-grt_inputs         := flow/grt.tcl flow/routed_session.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(BUILD)/cts.odb \
+cts_inputs         := flow/cts.tcl tools/layout/cts.tcl flow/corners.tcl $(SDC) $(BUILD)/legalize.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
+grt_inputs         := flow/grt.tcl flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(BUILD)/cts.odb \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
-drt_inputs         := flow/drt.tcl flow/routed_session.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(BUILD)/grt.odb \
+drt_inputs         := flow/drt.tcl tools/layout/drt.tcl tools/layout/extraction.tcl \
+                      flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(BUILD)/grt.odb \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
-eco_inputs         := flow/eco.tcl flow/routed_session.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(BUILD)/drt.odb \
+eco_inputs         := flow/eco.tcl tools/layout/eco.tcl tools/layout/extraction.tcl \
+                      flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(BUILD)/drt.odb \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
-finish_inputs      := flow/finish.tcl flow/corners.tcl $(SDC) $(BUILD)/eco.odb $(RULES)/layers.tcl
+finish_inputs      := flow/finish.tcl tools/layout/finish.tcl flow/corners.tcl $(SDC) $(BUILD)/eco.odb $(RULES)/layers.tcl
 netlist_inputs     := flow/netlist.tcl flow/libraries.tcl $(BUILD)/final.odb
 gds_inputs         := scripts/gds_merge.py $(BUILD)/final.def
 views_inputs       := flow/views.tcl flow/libraries.tcl $(SDC) $(BUILD)/final.odb $(BUILD)/final.spef \

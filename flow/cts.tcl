@@ -34,10 +34,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Trees
 # =============================================================================
 
-# Each clock gate may be copied beside its registers. The byte queue's gates
-# sit far ahead of the registers that start their enable paths, and the
-# copies gave those paths the time that they missed after routing.
-clock_tree_synthesis -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -clone_clock_gates
+source $::env(TOOLS_DIR)/layout/cts.tcl
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -4,7 +4,7 @@
 
 set routed_input grt
 source $::env(FLOW_DIR)/routed_session.tcl
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(TOOLS_DIR)/layout/extraction.tcl
 
 # =============================================================================
 # Detailed route
@@ -17,9 +17,7 @@ detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_laye
 # Repair on extracted wires
 # =============================================================================
 
-set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
-repair_routed_timing -hold_margin 8 -extract_args $extract_args -repair_args {-skip_pin_swap} \
-  -hold_args {-skip_pin_swap}
+source $::env(TOOLS_DIR)/layout/drt.tcl
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_clock_skew

@@ -4,13 +4,14 @@
 
 set routed_input drt
 source $::env(FLOW_DIR)/routed_session.tcl
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(TOOLS_DIR)/layout/extraction.tcl
+source $::env(TOOLS_DIR)/layout/eco.tcl
 
 # =============================================================================
 # Violations on extracted wires
 # =============================================================================
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing
 # The timer's own unit is the second
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -25,10 +26,8 @@ puts [format "before: setup %.1f ps, hold %.1f ps, limit violations %d" $setup_s
 # before the pin plan.
 set hold_margin 16
 if {$setup_slack < 0 || $hold_slack < $hold_margin || $limits > 0} {
-  repair_routed_timing -rounds 2 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap}
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  repair_on_extraction $hold_margin
+  extract_for_timing
 }
 
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \

@@ -27,8 +27,7 @@ check_placement -verbose
 # Checks
 # =============================================================================
 
-set wiring_faults [check_wiring]
-detailed_route -check_only -output_drc $build_dir/final_violations.rpt
+source $::env(TOOLS_DIR)/layout/finish.tcl
 puts "wiring faults: $wiring_faults"
 
 # =============================================================================

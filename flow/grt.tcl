@@ -9,7 +9,7 @@ source $::env(FLOW_DIR)/routed_session.tcl
 # Global route and repair
 # =============================================================================
 
-global_route -keep_to_tracks -congestion_report_file $build_dir/congestion.rpt
+global_route {*}$global_route_options -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_tns
 report_wns
@@ -20,7 +20,7 @@ repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 12 -skip_pin_swap
 detailed_placement
 check_placement -verbose
-global_route -keep_to_tracks -verbose -congestion_report_file $build_dir/congestion.rpt
+global_route {*}$global_route_options -verbose -congestion_report_file $build_dir/congestion.rpt
 
 estimate_parasitics -global_routing
 report_clock_skew

@@ -19,4 +19,4 @@ set_placement_padding -masters $padding_masters -left $padding_sites -right $pad
 source $::env(FLOW_DIR)/clock_trunks.tcl
 set trunks [clock_trunks]
 puts "clock trunks: [llength $trunks] nets"
-set_net_routing -layers [join $trunk_layers -] [get_nets $trunks]
+source $::env(TOOLS_DIR)/layout/routing.tcl

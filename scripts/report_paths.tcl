@@ -20,7 +20,7 @@ if {$stage eq "final"} {
 } else {
   set routed_input $stage
   source $::env(FLOW_DIR)/routed_session.tcl
-  global_route -keep_to_tracks
+  global_route {*}$global_route_options
   estimate_parasitics -global_routing
 }
 
@@ -50,7 +50,7 @@ proc path_group {start end} {
 
 set report [open $build_dir/paths_$stage.rpt w]
 set groups [dict create]
-foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
     -sort_by_slack -slack_max 200] {
   set start [get_property $path_end startpoint]
   set end   [get_property $path_end endpoint]
