@@ -3,6 +3,8 @@
 # project's layout checks; check_name names the check in its last line
 # =============================================================================
 
+source $::env(TOOLS_DIR)/layout/shapes.tcl
+
 set failures 0
 
 proc verdict {name ok detail} {
@@ -51,16 +53,13 @@ proc read_layout {def_file} {
 proc layer_boxes {layer} {
   set block    [ord::get_db_block]
   set boxes    {}
-  set shape    [odb::dbShape]
-  set iterator [odb::dbWireShapeItr]
   set via_parts [dict create]
   foreach net [$block getNets] {
     set name [$net getName]
     set placed {}
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      $iterator begin $wire
-      while {[$iterator next $shape]} {
+      foreach_wire_shape shape $wire {
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} {

@@ -363,8 +363,6 @@ verdict "routing settings" $routing_ok \
   "signal layers [join $signal_layers -], clock trunks [join $trunk_layers -], power [join $power_layers { }]"
 
 # Signal wires, where there are any, stay within the signal layers
-set shape_iterator [odb::dbWireShapeItr]
-set shape          [odb::dbShape]
 set high_wires 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -375,8 +373,7 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    $shape_iterator begin $wire
-    while {[$shape_iterator next $shape]} {
+    foreach_wire_shape shape $wire {
       if {[$shape isVia]} {
         continue
       }
@@ -470,8 +467,7 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    $shape_iterator begin $wire
-    while {[$shape_iterator next $shape]} {
+    foreach_wire_shape shape $wire {
       if {![$shape isVia] && [$shape getTechLayer] eq $layer} {
         incr shapes
         if {[reserved_hits [$shape xMin] [$shape xMax]]} {

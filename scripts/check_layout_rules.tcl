@@ -83,8 +83,6 @@ set lowest_level  [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
 set highest_level [[$tech findLayer [lindex $trunk_layers 1]] getRoutingLevel]
 set access_limit  [expr {round(1.0 * $dbu)}]
 
-set shape [odb::dbShape]
-set shape_iterator [odb::dbWireShapeItr]
 set access_shapes 0
 set access_worst  0
 set unrouted  {}
@@ -109,8 +107,7 @@ dict for {name port} $trunks {
       }
     }
   }
-  $shape_iterator begin $wire
-  while {[$shape_iterator next $shape]} {
+  foreach_wire_shape shape $wire {
     if {[$shape isVia]} {
       set via [$shape getTechVia]
       if {$via eq "NULL"} {
