@@ -313,9 +313,14 @@ ci: ci-bench ci-flow
 # Every result from the sources: the layout to GDS, the views, the project's
 # own checks and a whole sign-off run. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the figures.
+# The ECO of release 1.1 is built on the release's layout and signed off
+# in its own configuration after it.
 SIGNOFF_JOBS ?= 4
-signoff: all check check-fails check-routed check-routed-fails equivalence scan-checks paths
+ECO_SIGNOFF_CONFIG := signoff/ild_eco.toml
+signoff: all check check-fails check-routed check-routed-fails equivalence scan-checks paths \
+         eco eco-check-routed eco-check-fails eco-equivalence eco-scan-checks eco-paths
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild $(SIGNOFF_ARGS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild-1.1 $(SIGNOFF_ARGS)
 
 .PHONY: ci ci-bench signoff
 
@@ -334,3 +339,158 @@ picture: $(BUILD)/legalize.def $(BUILD)/final.def
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture_routed.log 2>&1
 
 .PHONY: picture
+
+# =============================================================================
+# Release 1.1: functional ECO on the released layout
+# =============================================================================
+
+# The patch in eco/ changes a copy of the sources; the ECO's stages edit
+# the released routed database, and its outputs stand beside the base
+# flow's in ECO_BUILD under the same names.
+ECO_BUILD   := build/eco
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCH   := eco/ild_1.1.patch
+ECO_DIR     := $(abspath $(ECO_BUILD))
+ECO_LIBS    := $(LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+eco_sources_inputs := $(ECO_PATCH) eco/design_json.py design.json $(RTL) $(wildcard model/*.sv tb/*.sv tb/*.svh tests/cases/*)
+eco_synth_inputs   := tools/synth.tcl $(SDC) $(ECO_BUILD)/sources.done
+eco_find_inputs    := eco/rectify.py $(BUILD)/final.v $(ECO_BUILD)/sources.done
+eco_patch_inputs   := eco/patch.tcl flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl \
+                      flow/clock_trunks.tcl $(SDC) $(BUILD)/final.odb $(ECO_BUILD)/edits.tcl \
+                      $(RULES)/padding.tcl $(RULES)/layers.tcl
+eco_route_inputs   := eco/route.tcl flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl \
+                      flow/clock_trunks.tcl $(SDC) $(ECO_BUILD)/patch.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
+eco_repair_inputs  := eco/repair.tcl tools/layout/eco.tcl tools/layout/extraction.tcl flow/routed_session.tcl \
+                      tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(ECO_BUILD)/route.odb \
+                      $(RULES)/padding.tcl $(RULES)/layers.tcl
+eco_finish_inputs  := flow/finish.tcl tools/layout/finish.tcl flow/corners.tcl $(SDC) $(ECO_BUILD)/eco.odb $(RULES)/layers.tcl
+eco_netlist_inputs := flow/netlist.tcl flow/libraries.tcl $(ECO_BUILD)/final.odb
+eco_gds_inputs     := scripts/gds_merge.py $(ECO_BUILD)/final.def
+eco_views_inputs   := flow/views.tcl flow/libraries.tcl $(SDC) $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef \
+                      $(RULES)/tracks.tcl
+
+ECO_STAGES := sources synth find patch route repair finish netlist gds views
+
+$(foreach stage,$(ECO_STAGES),$(ECO_BUILD)/$(stage).stamp): $(ECO_BUILD)/%.stamp: $$(eco_$$*_inputs) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(eco_$*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Patched copy of the sources, and its design description for sign-off
+$(ECO_BUILD)/sources.done: $(ECO_BUILD)/sources.stamp
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl model tb tests design.json $(ECO_SOURCES)/
+	patch -p1 -s -d $(ECO_SOURCES) < $(ECO_PATCH)
+	python3 eco/design_json.py $(ECO_SOURCES)/design.json $(ECO_SOURCES) $(ECO_BUILD)/design.json
+	cd $(ECO_SOURCES) && find . -type f | sort | xargs sha256sum > $(ECO_DIR)/sources.done
+
+# Synthesis of the patched RTL with the release's settings: the reference
+# for equivalence, not the layout's netlist
+eco-synth: $(ECO_BUILD)/synth.v
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
+	rm -rf $(ECO_BUILD)/synth_stages
+	ILD_MODE=func $(call synthesize,$(ECO_BUILD),$$(ls $(ECO_SOURCES)/rtl/*.sv | sort))
+
+# The nets that the change touches, found by simulation of the released
+# netlist, and the gate edits
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/find.stamp
+	python3 eco/rectify.py --netlist $(BUILD)/final.v --rtl $(ECO_SOURCES)/rtl/ild_length_decode.sv \
+	  --liberty $(ECO_LIBS) --edits $@ --report $(ECO_BUILD)/rectify.txt > $(ECO_BUILD)/find.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/find.log; exit 1; }
+	tail -1 $(ECO_BUILD)/find.log
+
+# Edit and place, detailed route, repair: one database after each
+$(ECO_BUILD)/patch.odb: $(ECO_BUILD)/patch.stamp
+	cp $(BUILD)/final.odb $(ECO_BUILD)/start.odb
+	BUILD_DIR=$(ECO_DIR) ILD_MODE=layout $(call layout,eco/patch.tcl,$(ECO_BUILD)/patch.log)
+	grep -E '^(new gates|touched nets)' $(ECO_BUILD)/patch.log
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.stamp
+	BUILD_DIR=$(ECO_DIR) ILD_MODE=layout $(call layout,eco/route.tcl,$(ECO_BUILD)/route.log)
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/repair.stamp
+	BUILD_DIR=$(ECO_DIR) ILD_MODE=layout $(call layout,eco/repair.tcl,$(ECO_BUILD)/repair.log)
+	grep -E '^(routed|round|resized|left)' $(ECO_BUILD)/repair.log
+
+# Outputs as the base flow writes them
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/finish.stamp
+	BUILD_DIR=$(ECO_DIR) ILD_MODE=layout $(call layout,flow/finish.tcl,$(ECO_BUILD)/finish.log)
+	grep -E '^(wiring faults|tns|wns|worst)' $(ECO_BUILD)/finish.log
+$(ECO_BUILD)/final.v: $(ECO_BUILD)/netlist.stamp
+	BUILD_DIR=$(ECO_DIR) $(call layout,flow/netlist.tcl,$(ECO_BUILD)/netlist.log)
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
+	klayout -zz -rd tech=$(KLAYOUT_TECH) -rd lefs="$(LEF_FILES)" -rd cells="$(CELL_GDS)" \
+	  -rd allow_empty='fakeram7_.*' -rd top=ild -rd def_in=$(ECO_BUILD)/final.def -rd gds_out=$@ \
+	  -r scripts/gds_merge.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	tail -1 $(ECO_BUILD)/gds.log
+
+ECO_VIEWS := $(foreach corner,ss tt ff,$(ECO_BUILD)/views/ild_$(corner).lib) \
+             $(ECO_BUILD)/views/ild_shift.sdc $(ECO_BUILD)/views/scan_chains.txt
+$(ECO_BUILD)/views/ild_%.lib: $(ECO_BUILD)/views.stamp
+	mkdir -p $(@D)
+	BUILD_DIR=$(ECO_DIR) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) ILD_MODE=func ILD_VIEWS=1 \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+$(ECO_BUILD)/views/ild_shift.sdc: $(ECO_BUILD)/views.stamp
+	mkdir -p $(@D)
+	BUILD_DIR=$(ECO_DIR) VIEW_CORNER=SS ILD_MODE=shift ILD_VIEWS=1 \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash flow/views.tcl > $(@D)/views_shift.log 2>&1 \
+	  || { tail -20 $(@D)/views_shift.log; exit 1; }
+
+# The ECO adds no register, so the chains are the release's
+$(ECO_BUILD)/views/scan_chains.txt: $(ECO_BUILD)/final.odb $(BUILD)/views/scan_chains.txt
+	mkdir -p $(@D)
+	cp $(BUILD)/views/scan_chains.txt $@
+
+eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_VIEWS) $(ECO_BUILD)/synth.v
+eco-sources: $(ECO_BUILD)/sources.done
+
+# The ECO's final netlist against the patched RTL
+eco-equivalence: $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v
+	rm -rf $(ECO_BUILD)/equivalence && mkdir -p $(ECO_BUILD)/equivalence/in
+	$(call reference,$(ECO_BUILD)/equivalence/in/ref.v,$$(ls $(ECO_SOURCES)/rtl/*.sv | sort),$(LIB_FILES))
+	cp $(ECO_BUILD)/equivalence_netlist.v $(ECO_BUILD)/equivalence/in/netlist.v
+	cp -r $(ECO_BUILD)/synth_stages $(ECO_BUILD)/equivalence/in/stages
+	$(call job,$(ECO_BUILD)/equivalence,$(LIB_FILES))
+	$(call equivalence,$(ECO_BUILD)/equivalence)
+
+# The routed design checks on the ECO's layout, and its abstract against
+# the release's: same outline, same pins. The layout started from the
+# release's synthesized netlist, so the utilization check counts from that.
+ECO_VIEW_FILES = --def $(ECO_BUILD)/final.def --lef $(ECO_BUILD)/views/ild.lef --netlist $(ECO_BUILD)/final.v \
+  --liberty $(foreach corner,ss tt ff,$(ECO_BUILD)/views/ild_$(corner).lib) \
+  --sdc-func $(ECO_BUILD)/views/ild_func.sdc --sdc-shift $(ECO_BUILD)/views/ild_shift.sdc
+eco-check-routed: eco $(RULES)/tracks.tcl
+	BUILD_DIR=$(ECO_DIR) $(call layout,scripts/check_layout_rules.tcl,$(ECO_BUILD)/check_layout_rules.log)
+	BUILD_DIR=$(ECO_DIR) CHECK_NETLIST=$(abspath $(BUILD)/synth.v) \
+	  $(call layout,scripts/check_cells.tcl,$(ECO_BUILD)/check_cells.log)
+	BUILD_DIR=$(ECO_DIR) $(call layout,scripts/check_clock_tree.tcl,$(ECO_BUILD)/check_clock_tree.log)
+	BUILD_DIR=$(ECO_DIR) $(call layout,scripts/check_abstract.tcl,$(ECO_BUILD)/check_abstract.log)
+	grep -hE '^(PASS|FAIL|INFO)' $(foreach check,layout_rules cells clock_tree abstract,$(ECO_BUILD)/check_$(check).log)
+	python3 scripts/check_views.py $(ECO_VIEW_FILES) --chains $(ECO_BUILD)/views/scan_chains.txt \
+	  > $(ECO_BUILD)/check_views.log 2>&1 || { cat $(ECO_BUILD)/check_views.log; exit 1; }
+	cat $(ECO_BUILD)/check_views.log
+	python3 scripts/compare_abstract.py $(BUILD)/views/ild.lef $(ECO_BUILD)/views/ild.lef \
+	  > $(ECO_BUILD)/compare_abstract.log 2>&1 || { cat $(ECO_BUILD)/compare_abstract.log; exit 1; }
+	cat $(ECO_BUILD)/compare_abstract.log
+
+# The abstract comparison must reject a clk pin moved by one track
+eco-check-fails: eco
+	mkdir -p $(ECO_BUILD)/bad_case
+	sed -f tests/cases/abstract_pin_moved.sed $(ECO_BUILD)/views/ild.lef > $(ECO_BUILD)/bad_case/ild.lef
+	if python3 scripts/compare_abstract.py $(BUILD)/views/ild.lef $(ECO_BUILD)/bad_case/ild.lef \
+	    > $(ECO_BUILD)/bad_case/compare_abstract.log 2>&1; then \
+	  echo "compare_abstract passed a moved pin"; exit 1; \
+	fi
+	grep '^FAIL abstract pins' $(ECO_BUILD)/bad_case/compare_abstract.log
+
+# Scan flush and four-state reset run on the ECO's netlist
+eco-scan-checks: $(ECO_BUILD)/final.v
+	$(MAKE) scan-flush reset-x-netlist SCAN_NETLIST=$(ECO_BUILD)/final.v SCAN_BUILD=$(ECO_BUILD)/scan
+
+# Worst setup paths of the ECO's layout
+eco-paths: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef
+	BUILD_DIR=$(ECO_DIR) ILD_MODE=func PATHS_STAGE=final $(call layout,scripts/report_paths.tcl,$(ECO_BUILD)/paths.log)
+	cat $(ECO_BUILD)/paths_final.rpt
+
+.PHONY: eco eco-synth eco-sources eco-equivalence eco-check-routed eco-check-fails eco-scan-checks eco-paths
