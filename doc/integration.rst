@@ -133,9 +133,12 @@ command's mean arrival, with derates, is given beside them.
    FF     122.5 ps       150.2 ps     142.3 ps
    ====== ============== ============ =====================
 
-The project's own measurement at SS without derates gives 37.0 ps of skew
-and 274.8 ps to the latest sink (``make check-clock``). ring_clk reaches
-its 243 registers with 107.6 ps at SS. The constraints assume 38 ps of
+The specification's target figures (Section 13.1) for release 1.0 are an
+insertion delay of 274.8 ps and a skew of 37.0 ps at SS (``make
+check-clock`` on the build of run 2026-12-20T12:52). The sign-off command's
+clock latency and clock skew of the release run 2026-12-20T13:39, defined
+in the same section, are 257.9 ps and 21.9 ps. ring_clk reaches its 243
+registers with 107.6 ps at SS. The constraints assume 38 ps of
 setup and 8 ps of hold uncertainty on both clocks and 5% on-chip variation
 on cells and wires, and derate the SRAMs, whose Liberty is typical only, by
 10% (``constraints/ild.sdc``).

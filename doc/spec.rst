@@ -1470,6 +1470,34 @@ the insertion delay with LVT buffers is about 270 ps. ring_clk enters at the
 south edge two M7 track periods west of clk, beside the ring pins and the
 ring node, and its small tree is held to the same layers.
 
+The two target figures are defined as follows, and every document quotes
+them so. They are measured by ``make check-clock``
+(``scripts/check_clock_tree.tcl``) on the routed design with its extracted
+parasitics, the SS Liberty alone, propagated clocks and the constraints'
+derates removed. The sinks are the rising-edge clock pins of every register
+and every SRAM on clk (8,018 register pins and 8 SRAM pins in release 1.0).
+
+.. table:: Clock tree figures
+
+   ======================== ======================================================
+   Figure                   Definition
+   ======================== ======================================================
+   insertion delay (target) latest late arrival at a sink, from the clk pin
+   skew (target)            latest late arrival minus earliest early arrival over
+                            the sinks
+   sign-off clock latency   the sign-off command's ``clock_latency_ns``: the mean
+                            arrival at the registers' clock pins, with its 5%
+                            derates, largest over modes, corners and clocks
+                            (clk at SS)
+   sign-off clock skew      the sign-off command's ``clock_skew_ns``: the spread
+                            of those arrivals, largest over modes, corners and
+                            clocks
+   ======================== ======================================================
+
+The sign-off figures leave the SRAM pins out and take the mean rather than
+the latest arrival, so they read lower than the target figures. They are
+quoted only under their own names.
+
 13.2 Manufacturability rules
 ----------------------------
 
@@ -1855,9 +1883,9 @@ estimates.
    bench_instructions_per_cycle   4                4                        2026-12-20T12:52
    ============================== ================ ======================== ==================
 
-The skew and insertion delay are the project's own measurement without
-derates (``make check-clock``). The sign-off command's figures with derates
-are given in the run record.
+The skew and insertion delay are the target figures of Section 13.1
+(``make check-clock``). The sign-off command's clock latency and clock skew
+of the same run, 257.9 ps and 21.9 ps, are defined there too.
 
 The layout stages after the tree load SS and FF together. There the FF
 Liberty's RVT XOR2 and XNOR2 cells carry a third arc group from each input,

@@ -42,7 +42,12 @@ plan moved setup, hold, wire length, cell area and power
 ==========
 
 The release run's figures against the specification's targets are listed
-below. Timing is in func mode unless shift is named.
+below. Timing is in func mode unless shift is named. The insertion delay and
+skew are the target figures of the specification, Section 13.1, from ``make
+check-clock`` on the build of run 2026-12-20T12:52; the sign-off clock
+latency and skew are the sign-off command's figures of the release run,
+defined in the same section. An earlier version of this table set the
+sign-off figures against the targets.
 
 .. table:: Release figures
 
@@ -52,7 +57,8 @@ below. Timing is in func mode unless shift is named.
    setup slack at SS (TT, FF)       0 ps at least         20.1 (219.3, 299.2) ps
    setup slack at SS, shift mode    0 ps at least         939.0 ps
    hold slack at FF (SS, TT)        0 ps at least         16.1 (41.1, 26.1) ps
-   clock latency, skew at SS        350 ps, 80 ps         257.9 ps, 21.9 ps
+   insertion delay, skew at SS      350 ps, 80 ps         274.8 ps, 37.0 ps
+   sign-off clock latency, skew     .                     257.9 ps, 21.9 ps
    static IR drop (estimate)        3% per rail           0.63% (4.4 mV)
    power, workload (estimate)       .                     40.2 mW
    cells synthesized, placed        bar 75,000            52,599, 64,241
