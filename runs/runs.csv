@@ -18,3 +18,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,cell_um2,slvt_pct,reco
 2026-12-20T12:52,2026-12-20T05:33,sign-off (routed; pin plan; hold margin 16 ps; clean rebuild),20.1,0,16.1,0,0,23804,8865,12.9,runs/2026-12-20-closure.rst
 2026-12-20T13:39,2026-12-20T05:33,sign-off --release (layout of run 12:52),20.1,0,16.1,0,0,23804,8865,12.9,runs/2026-12-20-release-1.0.rst
 2026-12-20T13:44,2026-12-20T05:33,sign-off (routed; clean rebuild after the release; DEF equal),20.1,0,16.1,0,0,23804,8865,12.9,runs/2026-12-20-release-1.0.rst
+2026-12-20T15:45,2026-12-20T05:33,flow to views (tool commands in tools/layout; clean rebuild; DEF equal),,,17.2 (flow),0,0,23804,8865,12.9,runs/2026-12-20-layout-tool-commands.rst
