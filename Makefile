@@ -307,8 +307,12 @@ SIGNOFF_CONFIG := signoff/ild.toml
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-bench
 
+# The patched bench of release 1.1 on the patched RTL
+ci-eco-bench: $(ECO_BUILD)/sources.done
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-eco-bench
+
 # What CI runs on every landing
-ci: ci-bench ci-flow
+ci: ci-bench ci-eco-bench ci-flow
 
 # Every result from the sources: the layout to GDS, the views, the project's
 # own checks and a whole sign-off run. SIGNOFF_ARGS=--record renews
@@ -322,7 +326,7 @@ signoff: all check check-fails check-routed check-routed-fails equivalence scan-
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild $(SIGNOFF_ARGS)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild-1.1 $(SIGNOFF_ARGS)
 
-.PHONY: ci ci-bench signoff
+.PHONY: ci ci-bench ci-eco-bench signoff
 
 # Small pictures for the README: the routed layout's cells coloured by unit,
 # with each unit's cell count and 90% box in $(BUILD)/units.txt, and the

@@ -63,7 +63,11 @@ build with the scripts before and after the shape loop moved; each printed
 the same PASS, FAIL and INFO lines, and ``make check-fails`` and ``make
 check-routed-fails`` still rejected every bad case.
 
+``make paths`` on the rebuild, with the path report naming its corner by
+``-scenes``, wrote the same report as release 1.0's build.
+
+5. Not checked
+==============
+
 The search compared names and options with the two tools' own lists and
 help; it cannot show that a command of the same name behaves alike in both.
-The path report's output after the change to ``-scenes`` was checked in the
-release 1.1 runs, not against release 1.0's report.
