@@ -508,7 +508,11 @@ is defined, and it gives a length for every byte string.
 The rules below follow the instruction format and opcode maps of the
 Intel 64 and IA-32 Architectures Software Developer's Manual, sections
 Instruction Format and Opcode Map. Where the manual leaves a length undefined,
-Section 7.10 gives the choice made here. Instructions of up to 15 bytes, and
+Section 7.10 gives the choice made here. Decode choice 1 departs from the
+manual. From release 1.1 the core takes the operand-size prefix on a near
+branch as the AMD64 architecture does, so the decode gives such a branch a
+2-byte displacement where the manual gives 4. Release 1.0 followed the manual
+in this case. Instructions of up to 15 bytes, and
 streams of long instructions with REX prefixes, displacements and immediates,
 are the cases that the 32-byte block and the 15-byte slots are sized for
 (AMD's Next Generation Microarchitecture, section Instruction Fetching, and
@@ -698,12 +702,13 @@ and the low nibble in columns. Section 7.9 gives the codes.
    Bx b  b  b  b  b  b  b  b  v  v  v  v  v  v  v  v
    Cx Mb Mb w  .  V3 V2 Mb Mz wb .  w  .  .  b  .  .
    Dx M  M  M  M  .  .  .  .  M  M  M  M  M  M  M  M
-   Ex b  b  b  b  b  b  b  b  d  d  .  b  .  .  .  .
+   Ex b  b  b  b  b  b  b  b  z  z  .  b  .  .  .  .
    Fx P  .  P  P  .  .  Gb Gz .  .  .  .  .  .  M  M
    == == == == == == == == == == == == == == == == ==
 
 Codes P and R never appear as an opcode, because the prefix scan takes those
-bytes. E, V2, V3 and EV are the form bytes of Section 7.4.
+bytes. E, V2, V3 and EV are the form bytes of Section 7.4. E8 and E9 have
+code z from release 1.1. In release 1.0 they had code d (Section 7.9).
 
 7.6 Map 0F
 ----------
@@ -723,7 +728,7 @@ The 0F map is given below in the same layout.
    5x M  M  M  M  M  M  M  M  M  M  M  M  M  M  M  M
    6x M  M  M  M  M  M  M  M  M  M  M  M  M  M  M  M
    7x Mb Mb Mb Mb M  M  M  .  M  M  .  .  M  M  M  M
-   8x d  d  d  d  d  d  d  d  d  d  d  d  d  d  d  d
+   8x z  z  z  z  z  z  z  z  z  z  z  z  z  z  z  z
    9x M  M  M  M  M  M  M  M  M  M  M  M  M  M  M  M
    Ax .  .  .  M  Mb M  M  M  .  .  .  M  Mb M  M  M
    Bx M  M  M  M  M  M  M  M  M  M  Mb M  M  M  M  M
@@ -734,7 +739,8 @@ The 0F map is given below in the same layout.
    == == == == == == == == == == == == == == == == ==
 
 0F 0F is the 3DNow form. Its trailing imm8 is the operation byte, so it
-decodes as ModRM and imm8.
+decodes as ModRM and imm8. 0F 80 to 0F 8F have code z from release 1.1. In
+release 1.0 they had code d.
 
 7.7 Maps 0F38 and 0F3A, VEX and EVEX
 ------------------------------------
@@ -807,26 +813,31 @@ follows. The sizes depend on the effective prefixes of Section 7.3.
    w    no     2
    wb   no     3
    z    no     z
-   d    no     4
    o    no     8, or 4 when address32
    v    no     8 when rex_w, otherwise z
    ==== ====== ===========================================================
 
-The size z is 2 when operand16 is set and rex_w is not, and 4 otherwise.
+The size z is 2 when operand16 is set and rex_w is not, and 4 otherwise. On
+the near branches (E8, E9 and 0F 80 to 0F 8F) these bytes are the
+displacement. Release 1.0 had one more code, d, with no ModRM and 4 immediate
+bytes, which those opcodes alone used. No opcode has code d from release 1.1.
 
 7.10 Decisions
 --------------
 
-The manual leaves some lengths undefined or mode dependent. The decode takes
-the following choices.
+The manual leaves some lengths undefined or mode dependent, and the core
+departs from it in one case (choice 1). The decode takes the following
+choices.
 
 .. table:: Decode choices
 
    === ======================================================================
    No. Choice
    === ======================================================================
-   1   A 66 prefix on a near branch (E8, E9, 0F 80 to 0F 8F) is ignored, and
-       the displacement is 4 bytes, as on Intel 64 processors.
+   1   A 66 prefix on a near branch (E8, E9, 0F 80 to 0F 8F) gives a 2-byte
+       displacement unless rex_w is set, as on AMD64 processors. Intel 64
+       processors ignore the prefix there. Release 1.0 did the same and took
+       a 4-byte displacement in every case.
    2   An opcode that is invalid in 64-bit mode decodes as the opcode alone,
        without ModRM or immediate. In the one-byte map these are 06, 07, 0E,
        16, 17, 1E, 1F, 27, 2F, 37, 3F, 60, 61, 82, 9A, CE, D4, D5, D6 and
@@ -835,9 +846,12 @@ the following choices.
    3   An unknown VEX or EVEX map decodes as ModRM without an immediate.
    4   The EVEX map is taken from three bits of P0 (mmm), so that maps 5 and
        6 are unknown maps and are not taken for maps 1 and 2.
-   5   A REX byte that does not immediately precede the opcode, and a prefix
-       before C4, C5 or 62 that makes the instruction undefined, still
-       counts one byte.
+   5   A REX byte that immediately precedes the opcode or its 0F escape
+       byte takes effect (Section 7.3), so 66 48 0F 84 has a 4-byte
+       displacement. A REX byte followed by another prefix, and a prefix
+       before C4, C5 or 62 that makes the instruction undefined, still count
+       one byte each. No code of map 0F depended on rex_w in release 1.0, so
+       there this choice decided no length.
    6   8F is always POP with ModRM. AMD XOP encodings are not decoded.
    7   0F 78 and 0F 79 have ModRM and no immediate. The AMD forms of 0F 78
        with two immediate bytes are not decoded.
@@ -909,8 +923,17 @@ given. Immediates and displacements are written as 11, 22 and so on.
    F7 40 08 11 22 33 44                              7      0
    66 F7 C8 11 22                                    5      0
    C8 11 22 33                                       4      0
-   66 E8 11 22 33 44                                 6      0
+   E8 11 22 33 44                                    5      0
+   66 E8 11 22                                       4      0
+   66 E9 11 22                                       4      0
+   66 0F 84 11 22                                    5      0
    0F 84 11 22 33 44                                 6      0
+   66 48 E8 11 22 33 44                              7      0
+   48 66 E8 11 22                                    5      0
+   66 66 E9 11 22                                    5      0
+   F2 66 E8 11 22                                    5      0
+   66 48 0F 84 11 22 33 44                           8      0
+   66 EB 11                                          3      0
    0F 20 40                                          3      0
    0F 0F C1 B4                                       4      0
    F3 0F 1E FA                                       4      0
@@ -925,11 +948,33 @@ given. Immediates and displacements are written as 11, 22 and so on.
    62 F5 7C 48 58 C1                                 6      0
    26 (fourteen times) 90                            15     0
    26 (fifteen times)                                15     1
+   26 (eleven times) 66 E8 11 22                     15     0
+   26 (twelve times) 66 E8 11 22                     15     1
    F0 F2 F3 2E 3E 26 64 65 66 67 48 81 84 24 11 (*)  15     1
    ================================================= ====== ========
 
 (*) The last string continues past byte 14 with a 4-byte displacement and a
 4-byte immediate, for a sum of 22.
+
+Release 1.0 took a 4-byte displacement on every near branch (Section 7.10,
+choice 1), so the strings below decoded differently there. Its lengths count
+the two bytes that follow each string in a stream, which is why the examples
+of release 1.0 held 66 E8 11 22 33 44 with length 6. Every other string of
+the examples decodes alike in both releases.
+
+.. table:: Examples that differ in release 1.0
+
+   ================================= ============= ============= ==============
+   Bytes                             Length (1.1)  Length (1.0)  Overlong (1.0)
+   ================================= ============= ============= ==============
+   66 E8 11 22                       4             6             0
+   66 E9 11 22                       4             6             0
+   66 0F 84 11 22                    5             7             0
+   48 66 E8 11 22                    5             7             0
+   66 66 E9 11 22                    5             7             0
+   F2 66 E8 11 22                    5             7             0
+   26 (eleven times) 66 E8 11 22     15            15            1
+   ================================= ============= ============= ==============
 
 8. Serial length path
 =====================
@@ -1710,6 +1755,13 @@ the power and IR-drop analysis.
    bench_instructions_per_cycle   4      workload
    ============================== ====== ===========================
 
+Of the instructions of 4 to 12 bytes, 20% in the workload stream and 15% in
+the random runs' code are near branches with a 66 prefix (E8, E9 and 0F 80
+to 0F 8F, with and without REX.W). Each run prints how many of them were
+presented, with REX.W and across a block boundary. The workload, random and
+decode runs fail unless E8, E9, 0F 8x and REX.W forms were all presented, and
+all but the block-aligned run also need one that crosses a block boundary.
+
 The bench runs are listed below by their plusargs. The sign-off command
 takes at most 12 runs, so the five directed cases of the second review share
 one run, with both resets between them. Each case also runs alone under its
@@ -1740,7 +1792,9 @@ design review that each run covers are listed in ``doc/design_review.rst``.
    +test=random +seed=9        random traffic with fills and code changes
    +test=random +seed=10       the same with another seed
    +test=decode +seed=11       instructions built from random bytes over every
-                               opcode of every map, lengths from the model
+                               opcode of every map, lengths from the model,
+                               and every example of Section 7.13, back to
+                               back and each across a block boundary
    +test=review +seed=12       the cases of the second review in turn, each
                                after both resets: unmarked instructions up to
                                a later exit, a two-block loop whose next pass
