@@ -235,6 +235,14 @@ itself from the same bytes, both give the same boundaries. An instruction
 whose decoded length exceeds 15 bytes is presented with length 15 and
 slot_fault set, and the next instruction starts 15 bytes after it.
 
+Release 1.1 changes that decode for a near branch (E8, E9, 0F 80 to 0F 8F)
+with a 66 prefix and without an effective REX.W. Its displacement is 2 bytes,
+as on AMD64 processors, so 66 E8 11 22 is presented as one instruction of 4
+bytes and 66 0F 84 11 22 as one of 5. Release 1.0 took a 4-byte displacement
+on every near branch, as Intel 64 processors do, and presented 66 E8 11 22
+33 44 as one instruction of 6 bytes. A near branch with REX.W in effect (66
+48 E8 11 22 33 44, 7 bytes) has the same length in both releases.
+
 6.2 Credits
 -----------
 
