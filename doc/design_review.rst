@@ -26,6 +26,11 @@ edge length against pin count and pitch, each bus's path from its pins to
 its first registers, the SRAM channels' exits and the clock pins' tracks.
 Its faults are DR-14 to DR-18.
 
+The functional change of release 1.1, which gives a near branch with a 66
+prefix a 2-byte displacement unless REX.W is in effect, was reviewed once
+against Sections 7 and 8 of the specification by working the change's byte
+strings through them. Its faults are ECO-1 to ECO-3.
+
 The findings, their fixes and the test or run that covers each are listed in
 the next table. Bench runs are named by their plusargs, and layout runs by
 their records in ``runs/``. A check that has not been run yet is marked
@@ -260,6 +265,41 @@ open.
        the 2.16 um grid.
      - Floorplan log (rows cut) and the unit picture of run 2026-12-20T12:52,
        with no cell over the north group.
+   * - ECO-1
+     - moderate
+     - Release 1.1 change. 66 E8 11 22 33 44 decodes under the new rule as a
+       4-byte call (66 E8 11 22) followed by other bytes, but the examples
+       of spec Section 7.13 still gave it length 6, so the specification
+       contradicted its own rule.
+     - The row becomes 66 E8 11 22 with length 4, and the change's strings
+       join the examples. A second table gives the examples whose length
+       differs in release 1.0.
+     - The decode examples, checked against the model at the start of every
+       run and sent through the block, back to back and across a block
+       boundary, in run ``+test=decode +seed=11``.
+   * - ECO-2
+     - minor
+     - Release 1.1 change. 66 E8 11 22 33 44 worked against the introduction
+       of spec Section 7, which said that the decode follows the cited
+       manual. The manual ignores the prefix and gives 6, while the change
+       gives a 4-byte call. Withdrawing choice 1 would also have removed the
+       record of the departure.
+     - Choice 1 of spec Section 7.10 is rewritten in place with the new rule
+       and release 1.0's, and the introduction of Section 7 says that this
+       choice departs from the manual.
+     - Run ``+test=decode +seed=11``, with 66 E8 11 22 at length 4 among its
+       examples.
+   * - ECO-3
+     - moderate
+     - Release 1.1 change. 66 48 0F 84 11 22 33 44. Choice 5 said only that a
+       REX byte not immediately before the opcode counts one byte. Here the
+       REX byte precedes the 0F escape, so the wording read as if REX.W were
+       ignored, which gives 6 bytes where Section 7.3 gives 8. In release 1.0
+       no length of map 0F depended on rex_w.
+     - Choice 5 says that a REX byte immediately before the opcode or its 0F
+       escape byte takes effect, as Section 7.3 has it.
+     - Run ``+test=decode +seed=11``, with 66 48 0F 84 11 22 33 44 at
+       length 8 among its examples.
 
 2. Figures found sound
 ======================
