@@ -1630,6 +1630,63 @@
   endtask
 
   // ===========================================================================
+  // Earliest edge of a CONFIG write in the core
+  // ===========================================================================
+
+  localparam logic [47:0] CONFIG_BASE = 48'h0000_8881_2000;
+
+  // Force serial is written on and off in turn, and the first block of a
+  // stream is accepted at the first or second clk edge after the ring_clk
+  // edge that follows the write. That block must still see the old value.
+  task automatic test_config_timing();
+    logic [47:0] last;
+
+    last = write_pairs(CONFIG_BASE + 48'd4, 6);
+    map_lines(CONFIG_BASE, 256, 1);
+    run_segment(CONFIG_BASE + 48'd4, last, 1);
+    run_segment(CONFIG_BASE + 48'd4, last, 1);
+    ring_background = 0;
+
+    for (int round = 0; round < 8; round++) begin
+      logic [31:0] value;
+      real         ring_next;
+      int          edge_offset;
+      longint      target;
+
+      value       = (round % 2 == 0) ? 32'h7 : 32'h3;
+      edge_offset = round / 4;
+      step(30);
+
+      // The loop ends just after the ring_clk edge that samples the write
+      ring_send(1, REG_CONFIG, value);
+      while (ring_queue.size() > 0) ring_step();
+      ring_next = $realtime - TEST_DRIVE + ring_period;
+
+      // Offer the block so that it is accepted at the chosen clk edge after ring_next
+      step();
+      while (ring_next - ($realtime - TEST_DRIVE) > 2.0 * clk_period) step();
+      step(edge_offset);
+      target = cycle + 2;
+      void'(add_segment(CONFIG_BASE + 48'd4, last, 1));
+      step(2);
+      if (last_accept_cycle != target)
+        fail($sformatf("bench: stream accepted at edge %0d, wanted edge %0d", last_accept_cycle, target));
+
+      // The core must hold the new value 4 ring_clk cycles after the write
+      ring_step(5);
+      model.cfg_parity = value[0];
+      model.cfg_length = value[1];
+      model.cfg_force  = value[2];
+      run_path();
+      run_segment(CONFIG_BASE + 48'd4, last, 1);
+    end
+    config_write(32'h3);
+    run_segment(CONFIG_BASE + 48'd4, last, 1);
+    ring_background = 30;
+    read_counters();
+  endtask
+
+  // ===========================================================================
   // Dispatch
   // ===========================================================================
 
@@ -1651,7 +1708,11 @@
       "fills":       test_fills();
       "restarts":    test_restarts();
       "resets":      test_resets();
-      "ring":        test_ring();
+      "ring": begin
+        test_ring();
+        restart_run();
+        test_config_timing();
+      end
       "credits":     test_credits();
       "random":      test_random();
       "decode":      test_decode();
@@ -1660,6 +1721,7 @@
       "stream_ends": test_stream_ends();
       "flushes":     test_flushes();
       "clears":      test_clears();
+      "config_timing": test_config_timing();
       "review": begin
         test_exits();
         restart_run();
