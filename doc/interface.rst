@@ -407,7 +407,10 @@ ring registers through a continuous snapshot of the core counters, so a read
 returns a count that is at most 64 ring_clk cycles old. A read after a clear
 returns 0 or a count of events after the clear, never an older count.
 
-A write to CONFIG takes effect in the core within 4 ring_clk cycles.
+A write to CONFIG takes effect in the core within 4 ring_clk cycles. It
+takes effect no earlier than the third clk edge after the ring_clk edge that
+follows the write's edge, so a block accepted at the first or second clk edge
+after that ring_clk edge still uses the previous value.
 Force serial takes effect at the next redirected block and then keeps every
 block in serial mode until it is cleared and a redirected block arrives.
 The check enables apply to blocks accepted after they take effect. The

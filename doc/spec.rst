@@ -1766,7 +1766,8 @@ The bench runs are listed below by their plusargs. The sign-off command
 takes at most 12 runs, so the five directed cases of the second review share
 one run, with both resets between them. Each case also runs alone under its
 own name (``+test=exits``, ``replies``, ``stream_ends``, ``flushes``,
-``clears``). The findings of the
+``clears``). The CONFIG case shares the ring run in the same way and runs
+alone as ``+test=config_timing``. The findings of the
 design review that each run covers are listed in ``doc/design_review.rst``.
 
 .. table:: Bench runs
@@ -1786,7 +1787,11 @@ design review that each run covers are listed in ``doc/design_review.rst``.
    +test=resets +seed=6        each reset alone in mid-traffic, accesses at
                                its ends, configuration in effect afterwards
    +test=ring +seed=7          forwarding, registers, counter clears and
-                               reads while errors are injected
+                               reads while errors are injected, then after
+                               both resets the earliest edge of a CONFIG
+                               write (force serial set and cleared in turn,
+                               a stream accepted one or two clk edges after
+                               the ring_clk edge that follows the write)
    +test=credits +seed=8       credits held back and returned, excess
                                returns, forced serial mode
    +test=random +seed=9        random traffic with fills and code changes
