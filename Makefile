@@ -307,10 +307,6 @@ SIGNOFF_CONFIG := signoff/ild.toml
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-bench
 
-# The patched bench of release 1.1 on the patched RTL
-ci-eco-bench: $(ECO_BUILD)/sources.done
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-eco-bench
-
 # What CI runs on every landing
 ci: ci-bench ci-eco-bench ci-flow
 
@@ -448,6 +444,10 @@ $(ECO_BUILD)/views/scan_chains.txt: $(ECO_BUILD)/final.odb $(BUILD)/views/scan_c
 
 eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_VIEWS) $(ECO_BUILD)/synth.v
 eco-sources: $(ECO_BUILD)/sources.done
+
+# The patched bench on the patched RTL, for CI
+ci-eco-bench: $(ECO_BUILD)/sources.done
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-eco-bench
 
 # The ECO's final netlist against the patched RTL
 eco-equivalence: $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v
