@@ -497,4 +497,12 @@ eco-paths: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef
 	BUILD_DIR=$(ECO_DIR) ILD_MODE=func PATHS_STAGE=final $(call layout,scripts/report_paths.tcl,$(ECO_BUILD)/paths.log)
 	cat $(ECO_BUILD)/paths_final.rpt
 
-.PHONY: eco eco-synth eco-sources eco-equivalence eco-check-routed eco-check-fails eco-scan-checks eco-paths
+# The ECO's routed cells by unit, its new gates marked
+eco-picture: $(ECO_BUILD)/final.def
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(ECO_BUILD)/final.def --lef $(LEF_FILES) \
+	  --png doc/images/ild_eco_units.png --table $(ECO_BUILD)/units.txt
+	cat $(ECO_BUILD)/units.txt
+
+.PHONY: eco eco-synth eco-sources eco-equivalence eco-check-routed eco-check-fails eco-scan-checks eco-paths \
+        eco-picture

@@ -19,7 +19,12 @@ UNITS = [
     ("serial path",     "#911eb4", lambda name: name.startswith("serial_path.")),
     ("ring node",       "#42d4f4", lambda name: name.startswith("ring_node.")),
     ("reset sync",      "#f032e6", lambda name: "_reset_sync." in name),
+    ("ECO gates",       "#bfef45", lambda name: name.startswith("eco_")),
 ]
+
+# Gates of an ECO are drawn this much larger on each side, in um, so that
+# a few of them show at the picture's scale
+MARK_GROWTH = 1.2
 FLOW_ADDED = re.compile(r"^(rebuffer|hold|input|output|clkbuf|clkload|load_slew|split|wire|place|delay|ANTENNA)")
 PHYSICAL = re.compile(r"^(FILLER|TAP|PHY_|DECAP)")
 TOP_COLOUR = "#a9a9a9"
@@ -126,7 +131,8 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("units")
-    colours = dict((unit, colour) for unit, colour, _ in UNITS)
+    present = set(unit_of(name, master) for name, master, x, y, width, height in cells)
+    colours = dict((unit, colour) for unit, colour, _ in UNITS if unit in present)
     colours["top level"] = TOP_COLOUR
     colours["tree and repair"] = FLOW_COLOUR
     colours["SRAM"] = SRAM_COLOUR
@@ -151,7 +157,10 @@ def main():
         unit = unit_of(name, master)
         if unit is None:
             continue
-        top.shapes(layers[unit]).insert(db.DBox(x, y, x + width, y + height))
+        box = db.DBox(x, y, x + width, y + height)
+        if unit == "ECO gates":
+            box = box.enlarged(MARK_GROWTH, MARK_GROWTH)
+        top.shapes(layers[unit]).insert(box)
         centres.setdefault(unit, []).append((x + width / 2.0, y + height / 2.0))
 
     # Cell count and 90% box of each unit
