@@ -283,11 +283,49 @@ checks named in the last column read them.
 - The eight SRAMs are fakeram7_256x34 instances. Their cells in the GDS are
   empty, and their Liberty view is typical only and used at every corner, so
   timing through them, their power and the IR drop are estimates.
-- Four mutants of the RTL survive the testbench (the mark array's clear
-  queue index, a CONFIG reload in every cycle, a copy gate's test enable
-  and the serial decoder's kill flag held low). Each is read as unobservable
-  at the ports, and none is proved so.
+- Three mutants of the RTL survive the testbench (the mark array's clear
+  queue index, a copy gate's test enable and the serial decoder's kill flag
+  held low). Each is read as unobservable at the ports, and none is proved
+  so: two proofs ended without an answer (``runs/2026-12-20-mutant-survivors.rst``).
+  A fourth, a CONFIG reload in every cycle, is caught by the ring run since
+  the interface specification gives the earliest clk edge of a CONFIG write.
 - Setup at SS has 20.1 ps of margin (sign-off run 2026-12-20T12:52), on the paths
   from the byte queue's segment flags and the serial path's end register into
   the serial path's queue and the byte queue's clock gate enables.
 - The block was signed off flat; it contains no hardened partition.
+
+11. Release 1.1
+===============
+
+Release 1.1 gives a near branch (E8, E9, 0F 80 to 0F 8F) with a 66 prefix
+and no effective REX.W a 2-byte displacement (interface specification,
+Section 6.1). It was made as a functional ECO on release 1.0's routed
+layout: 39 gates were added beside the five length decoders, no cell was
+removed, moved or resized, and 83 nets were routed again (record
+``runs/2026-12-20-release-1.1.rst``). ``make eco`` builds its views into
+``build/eco`` with the targets of Section 9.
+
+For the level above, release 1.1 changes the following:
+
+.. table:: Views of release 1.1 against release 1.0
+
+   ============================== ===============================================
+   View                           Change
+   ============================== ===============================================
+   abstract (``ild.lef``)         none: the file equals release 1.0's, and
+                                  ``make eco-check-routed`` compares the
+                                  pins and outline
+   timing views (``ild_*.lib``)   rewritten from the ECO's layout; every
+                                  value within 1.2 ps of release 1.0's at SS
+                                  and 0.1 ps at TT and FF, the area 3.5 um2
+                                  larger
+   constraints (``ild_*.sdc``)    none: the files equal release 1.0's
+   scan chain list                none: the ECO adds no register
+   netlist, DEF, SPEF, GDS        39 gates and 49 nets more, 83 nets routed
+                                  again
+   ============================== ===============================================
+
+The level above needs no change of floorplan, pins, clock balancing or
+supply for release 1.1; it takes the new netlist, parasitics, GDS and timing
+views.
+
