@@ -19,3 +19,6 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,cell_um2,slvt_pct,reco
 2026-12-20T13:39,2026-12-20T05:33,sign-off --release (layout of run 12:52),20.1,0,16.1,0,0,23804,8865,12.9,runs/2026-12-20-release-1.0.rst
 2026-12-20T13:44,2026-12-20T05:33,sign-off (routed; clean rebuild after the release; DEF equal),20.1,0,16.1,0,0,23804,8865,12.9,runs/2026-12-20-release-1.0.rst
 2026-12-20T15:45,2026-12-20T05:33,flow to views (tool commands in tools/layout; clean rebuild; DEF equal),,,17.2 (flow),0,0,23804,8865,12.9,runs/2026-12-20-layout-tool-commands.rst
+2026-12-20T17:44,2026-12-20T05:33,sign-off (release 1.0 layout rebuilt from f649dd9; DEF equal),20.1,0,16.1,0,0,23804,8865,12.9,runs/2026-12-20-release-1.1.rst
+2026-12-20T18:28,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.1 ECO on the release 1.0 layout),19.3,0,15.6,0,0,23804,8869,12.9,runs/2026-12-20-release-1.1.rst
+2026-12-20T19:01,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off --release (release 1.1; layout of run 18:28),19.3,0,15.6,0,0,23804,8869,12.9,runs/2026-12-20-release-1.1.rst

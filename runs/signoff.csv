@@ -14,3 +14,18 @@ ild,setup_slack_ns,0.020137
 ild,synth_cells,52599
 ild,timed_endpoints,35298
 ild,wire_length_um,537052
+ild-1.1,bench_bytes_per_cycle,32
+ild-1.1,bench_instructions_per_cycle,4
+ild-1.1,cell_area_um2,8868.98
+ild-1.1,core_area_um2,23803.8
+ild-1.1,die_area_um2,26598.9
+ild-1.1,excepted_endpoints,404
+ild-1.1,exceptions,10
+ild-1.1,hold_slack_ns,0.015626
+ild-1.1,max_delays_ns,1.25
+ild-1.1,period_ns,1.25
+ild-1.1,power_mw,40.2266
+ild-1.1,setup_slack_ns,0.01934
+ild-1.1,synth_cells,48183
+ild-1.1,timed_endpoints,35298
+ild-1.1,wire_length_um,537180

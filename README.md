@@ -11,11 +11,14 @@ delivers up to four aligned, length-checked instructions to the decoders. A
 missing or wrong mark sends the stream through a serial length path, which
 decodes one instruction at a time, rewrites the marks and restarts the
 stream. The block is placed flat on ASAP7 at 800 MHz (1.25 ns at SS).
+Release 1.1 gives a near branch with a 66 prefix a 2-byte displacement, as
+AMD64 processors do, and was made as a functional ECO on release 1.0's
+routed layout.
 
 ![Routed cells by unit](doc/images/ild_units.png)
 
-The picture shows the cells of the routed layout of run 2026-12-20T12:52
-coloured by unit (`make picture`): the eight mark SRAMs at the west end, the
+The picture shows the cells of release 1.0's routed layout (run
+2026-12-20T12:52) coloured by unit (`make picture`): the eight mark SRAMs at the west end, the
 byte queue and the serial path west of the middle, the crossbar and the
 length checkers east of it, the ring node at the south edge. The
 specification (Section 12.3) gives each unit's box, and
@@ -23,65 +26,78 @@ specification (Section 12.3) gives each unit's box, and
 
 ## Targets and results
 
-The specification's targets and the results of the release run
-2026-12-20T13:39 are listed below. That run applied the release bars to the
-layout that `make signoff` had built from a clean checkout of commit e5d46c8
-(run 2026-12-20T12:52, same figures). Both ended in **SIGNOFF PASS**, and
-every project check passed on the layout (records
-`runs/2026-12-20-closure.rst` and `runs/2026-12-20-release-1.0.rst`).
+The specification's targets and the results of both releases are listed
+below. Release 1.0's column is its release run 2026-12-20T13:39 on the
+layout that `make signoff` had built from a clean checkout of commit e5d46c8.
+Release 1.1's column is run 2026-12-20T18:28 on `signoff/ild_eco.toml`, the
+second sign-off run of a whole `make signoff` from a clean checkout of commit
+f649dd9, which rebuilt release 1.0's layout to the byte (run
+2026-12-20T17:44, with the release run's layout figures) and the ECO on it. Every
+run ended in **SIGNOFF PASS** with every project check passing on the
+layouts (records `runs/2026-12-20-release-1.0.rst` and
+`runs/2026-12-20-release-1.1.rst`).
 
-| Target | Limit | Measured |
-|---|---|---|
-| Setup at SS, func (extracted, 5% OCV, 38 ps uncertainty) | slack >= 0 | 20.1 ps (TT 219.3, FF 299.2; shift mode 939 ps) |
-| Hold, both modes, SS, TT and FF | slack >= 0 | 16.1 ps (FF; SS 41.1, TT 26.1) |
-| Throughput | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle |
-| Latency, west to east | at most 10 cycles, fixed | 8 cycles, asserted on every qualifying fetch |
-| Skew, insertion delay at SS on clk (specification 13.1) | 80 ps, 350 ps | 37.0 ps, 274.8 ps (`make check-clock`) |
-| SLVT share | at most 32% of cells | 12.9% |
-| Size | about 50,000 instances, bar 75,000 | 52,599 cells synthesized, 8,253 registers; 64,241 placed |
-| Outline | rectangle 1.5:1, 46% start | 197.424 x 134.730 um (26,599 um2), 1.497:1, 45.9% at the start, 49.8% routed |
-| Pins | west fetch, fills, restart; east slots, credits; south ring | every bus on its edge in bit order (pin table in the integration notes) |
-| Static IR drop per rail | 3% | 0.63%, 4.4 mV (estimate: SRAM power estimated) |
-| Manufacturability rules | trunks M6/M7, padding, every fourth M7 track empty | held in the routed database, reserved tracks open in the abstract (own reports) |
-| Router violations, DRC, LVS | none | 0, 0, clean |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 in control |
-| Scan flush, reset state | every chain, no unknown control output | 8 chains flushed, all control outputs known |
+| Target | Limit | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Setup at SS, func (extracted, 5% OCV, 38 ps uncertainty) | slack >= 0 | 20.1 ps (TT 219.3, FF 299.2; shift 939 ps) | 19.3 ps (TT 218.9, FF 298.7; shift 938 ps) |
+| Hold, both modes, SS, TT and FF | slack >= 0 | 16.1 ps (FF; SS 41.1, TT 26.1) | 15.6 ps (FF; SS 41.1, TT 26.1) |
+| Throughput | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle |
+| Latency, west to east | at most 10 cycles, fixed | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch |
+| Skew, insertion delay at SS on clk (specification 13.1, `make check-clock`) | 80 ps, 350 ps | 37.0 ps, 274.8 ps | 37.0 ps, 274.8 ps |
+| SLVT share | at most 32% of cells | 12.9% | 12.9% |
+| Size | about 50,000 instances, bar 75,000 | 52,599 cells synthesized, 8,253 registers; 64,241 placed | 64,280 placed (39 ECO gates); the patched RTL synthesizes to 48,183 |
+| Outline | rectangle 1.5:1, 46% start | 197.424 x 134.730 um (26,599 um2), 1.497:1, 45.9% at the start, 49.8% routed | unchanged, 49.9% routed |
+| Pins | west fetch, fills, restart; east slots, credits; south ring | every bus on its edge in bit order (pin table in the integration notes) | unchanged (abstract equal to release 1.0's) |
+| Static IR drop per rail | 3% | 0.63%, 4.4 mV (estimate: SRAM power estimated) | 0.63%, 4.4 mV (estimate) |
+| Manufacturability rules | trunks M6/M7, padding, every fourth M7 track empty | held in the routed database, reserved tracks open in the abstract (own reports) | held, the three new AND4 gates padded |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | 99.8% of lines, 99.3% of branches |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 in control (28 of 30 with the CONFIG timing case) | 28 of 30, 19 of 20 in control (on the patched RTL) |
+| Scan flush, reset state | every chain, no unknown control output | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known |
 
 ## Status
 
-The design is **signed off**: the release run 2026-12-20T13:39 gave SIGNOFF
-PASS with the release bars on the layout of a clean rebuild, and the
-project's own checks passed on it. The RTL is frozen (specification, Section
-17.1); a later RTL change needs a reason from a report, a review or a failing
-test, and its commit gives it. Commits after e5d46c8 change documents,
-records and the unit picture's script only. `signoff/pending` is absent,
-since nothing is open. The block is flat, with no hardened partition, so flat
-timing across a hierarchy does not apply.
+Release 1.0 is **signed off**: the release run 2026-12-20T13:39 gave
+SIGNOFF PASS with the release bars, and it rebuilds to the byte from the
+current sources (`make all`). Release 1.1 is **signed off**: run 2026-12-20T19:01
+gave SIGNOFF PASS with the release bars on the ECO's configuration
+(`signoff/ild_eco.toml`), with nothing open. The RTL of release 1.0 is frozen
+(specification, Section 17.1); release 1.1's change stands only in the
+patch `eco/ild_1.1.patch`, which `make eco` applies to a copy.
+`signoff/pending` is absent, since nothing is open. The block is flat, with
+no hardened partition, so flat timing across a hierarchy does not apply.
 
 Known weaknesses, none of which fails a check:
 
-- Setup at SS has 20.1 ps of margin, on the head loop's paths into the
-  serial path's queue and on the byte queue's clock gate enables, whose clock
-  arrives about 175 ps before that of the registers that start them.
+- Setup at SS has about 20 ps of margin. In release 1.0 it lies on the
+  head loop's paths into the serial path's queue and on the byte queue's
+  clock gate enables, whose clock arrives about 175 ps before that of the
+  registers that start them. Release 1.1 adds to these the paths from slot
+  1's length decoder through its new gates to the credit counter (10.1 ps in
+  the flow's own timing).
 - The SRAMs' power (their Liberty view's power under the workload, plus an
   estimated 1.2 mW each) is an estimate, and their Liberty view is typical
   only, so the IR drop, the power and the timing through them are estimates.
-- Four mutants survive the bench: the mark array's clear queue index, a
-  CONFIG reload in every cycle, a copy gate's test enable, and the serial
-  decoder's kill flag held low. Two of them, applied by hand, passed every
-  bench run, and no test that tells them from the design has been found; the
-  reading of each against the RTL is in `runs/2026-12-20-handoff-views.rst`.
+- Three mutants survive the bench: the mark array's clear queue index, a
+  copy gate's test enable, and the serial decoder's kill flag held low.
+  Each is read as unobservable at the ports; proofs of the first two ended
+  without an answer (`runs/2026-12-20-mutant-survivors.rst`).
+- The ECO's repair step sizes only the new gates, and only for setup; it
+  found nothing to repair here. Buffering was not needed and is not
+  scripted.
 
 ## Releases
 
 | Release | Sources signed off | Run | Verdict | Open |
 |---|---|---|---|---|
 | 1.0 | commit e5d46c8, with the documents of commit 3e3f259 | 2026-12-20T13:39 (`--release`) on the clean rebuild of run 2026-12-20T12:52 | SIGNOFF PASS | nothing in `signoff/pending`; the known weaknesses above |
+| 1.1 | commit f649dd9 (ECO on release 1.0's layout) | run 2026-12-20T19:01 (`--release`, `signoff/ild_eco.toml`) on the clean rebuild of run 2026-12-20T18:28 | SIGNOFF PASS | nothing in `signoff/pending`; the known weaknesses above |
 
-A clean checkout of commit 3e3f259 rebuilds the released layout to the byte
-(record `runs/2026-12-20-release-1.0.rst`), and the integration notes
-(`doc/integration.rst`) list the hand-off views.
+A clean checkout of commit f649dd9 rebuilds release 1.0's layout to the
+byte and release 1.1's on it (records `runs/2026-12-20-release-1.0.rst`,
+`runs/2026-12-20-release-1.1.rst`), and the integration notes
+(`doc/integration.rst`) list the hand-off views and what release 1.1
+changes in them.
 
 ## Tools
 
@@ -94,16 +110,27 @@ Nothing else is installed beyond what `.ci/run` installs.
 ## Use
 
 The test command, which CI runs on every landing (lock, design rules, every
-bench run, coverage and the mutants, then the flow to the routed netlist with
-the floorplan check, the equivalence check, the early sign-off run on the
-placed DEF, the routed-design checks and the scan runs):
+bench run, coverage and the mutants, the patched bench of release 1.1 on its
+RTL, then the flow to the routed netlist with the floorplan check, the
+equivalence check, the early sign-off run on the placed DEF, the
+routed-design checks and the scan runs):
 
     $ make ci
 
 `make signoff` rebuilds every result from a clean checkout, from synthesis to
-the GDS and the hand-off views, runs the project's own checks and then a
-whole run of the sign-off command (about an hour). `SIGNOFF_ARGS=--record`
-renews `runs/signoff.csv` after a change that moves the figures.
+the GDS and the hand-off views of release 1.0 and then release 1.1's ECO on
+that layout, runs the project's own checks on both layouts and then a whole
+run of the sign-off command on each configuration (about two hours).
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves
+the figures.
+
+`make eco` builds release 1.1 in `build/eco`: it applies `eco/ild_1.1.patch`
+to a copy of the sources, synthesizes the patched RTL as the reference for
+equivalence, finds the nets that the change touches in release 1.0's routed
+netlist, adds the gates to the routed database, routes and repairs the
+touched nets, and writes the same outputs and views as the base flow.
+`make eco-equivalence`, `eco-check-routed`, `eco-check-fails`,
+`eco-scan-checks` and `eco-paths` check it.
 
 Other targets: `make all` (GDS in `build/ild/final.gds`, the final netlist,
 DEF and SPEF, and in `build/ild/views/` the LEF, the constraints of both
@@ -125,6 +152,7 @@ inputs changes. The whole flow takes about four minutes at 8 threads.
 | `tb/`, `model/`, `tests/` | self-checking testbench, reference model, test inputs |
 | `constraints/` | SDC for the modes func and shift, and the layout flow |
 | `flow/`, `scripts/` | layout scripts, one per stage, and the project's own checks |
+| `eco/` | release 1.1: source patch and the ECO's scripts |
 | `tools/` | tool-specific scripts and command lines |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
