@@ -56,7 +56,9 @@ The release run (``--release``, 2026-12-20T19:01) on the same build, with
    SIGNOFF PASS ild-1.1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The ECO's final DEF (SHA-256 556f5b020403cacf...) was the same in this
-build and in an earlier clean build of the same sources.
+build and in an earlier clean build of the same sources. ``.ci/run`` on a
+clean clone of commit 679a56e with an empty home passed in 18.1 minutes,
+with the patched bench's run added to CI.
 
 2. The change
 =============
