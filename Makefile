@@ -308,21 +308,31 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-bench
 
 # What CI runs on every landing
-ci: ci-bench ci-eco-bench ci-flow
+ci: ci-bench ci-eco-bench ci-rec-design ci-flow
 
 # Every result from the sources: the layout to GDS, the views, the project's
 # own checks and a whole sign-off run. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the figures.
 # The ECO of release 1.1 is built on the release's layout and signed off
 # in its own configuration after it.
+# Release 1.2's recovery is built on release 1.1's layout in turn. The
+# three sign-off runs go side by side, each in its own folder.
 SIGNOFF_JOBS ?= 4
 ECO_SIGNOFF_CONFIG := signoff/ild_eco.toml
+REC_SIGNOFF_CONFIG := signoff/ild_rec.toml
 signoff: all check check-fails check-routed check-routed-fails equivalence scan-checks paths \
-         eco eco-check-routed eco-check-fails eco-equivalence eco-scan-checks eco-paths
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild $(SIGNOFF_ARGS)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild-1.1 $(SIGNOFF_ARGS)
+         eco eco-check-routed eco-check-fails eco-equivalence eco-scan-checks eco-paths \
+         rec rec-check-routed rec-count rec-count-fails rec-equivalence rec-scan-checks rec-paths rec-power
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild $(SIGNOFF_ARGS) \
+	  > build/signoff-ild.log 2>&1 & \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild-1.1 $(SIGNOFF_ARGS) \
+	  > build/signoff-ild-1.1.log 2>&1 & \
+	signoff run $(REC_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild-1.2 $(SIGNOFF_ARGS) \
+	  > build/signoff-ild-1.2.log 2>&1 & \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	tail -3 build/signoff-ild.log build/signoff-ild-1.1.log build/signoff-ild-1.2.log; exit $$status
 
-.PHONY: ci ci-bench ci-eco-bench signoff
+.PHONY: ci ci-bench ci-eco-bench ci-rec-design signoff
 
 # Small pictures for the README: the routed layout's cells coloured by unit,
 # with each unit's cell count and 90% box in $(BUILD)/units.txt, and the
@@ -449,6 +459,10 @@ eco-sources: $(ECO_BUILD)/sources.done
 ci-eco-bench: $(ECO_BUILD)/sources.done
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-eco-bench
 
+# Release 1.2's configuration, whose bench is release 1.1's
+ci-rec-design: $(ECO_BUILD)/sources.done
+	signoff run $(REC_SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out build/signoff/ci-rec-design
+
 # The ECO's final netlist against the patched RTL
 eco-equivalence: $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v
 	rm -rf $(ECO_BUILD)/equivalence && mkdir -p $(ECO_BUILD)/equivalence/in
@@ -506,3 +520,326 @@ eco-picture: $(ECO_BUILD)/final.def
 
 .PHONY: eco eco-synth eco-sources eco-equivalence eco-check-routed eco-check-fails eco-scan-checks eco-paths \
         eco-picture
+
+# =============================================================================
+# Power
+# =============================================================================
+
+# The bench's workload run dumps the design's signals, and the register,
+# SRAM output and input port activity of its steady passes is set on the
+# routed layout in POWER_BUILD. Release 1.1 takes its patched sources
+# (make eco-power).
+POWER_BUILD   ?= build/ild
+POWER_CORNER  ?= SS
+POWER_DESIGN  ?= design.json
+POWER_SOURCES ?= .
+POWER_SIM     ?= build/power/$(notdir $(POWER_BUILD))
+POWER_TOP     := power_dump
+POWER_RUN     := $(POWER_SIM)/verilator/$(POWER_TOP)
+power_corner  := $(shell echo $(POWER_CORNER) | tr A-Z a-z)
+
+power_json = $(shell python3 -c "import json; d = json.load(open('$(POWER_DESIGN)')); $(1)")
+
+POWER_PACKAGES := $(call power_json,print(' '.join(d['bench']['files'][:-1])))
+POWER_RTL      := $(call power_json,print(' '.join(d['files'] + d['bench']['files'][-1:])))
+POWER_INCLUDE  := $(call power_json,print(' '.join('-I' + i for i in d['inc'] + d['bench']['inc'])))
+POWER_ARGS     := $(call power_json,print([a for a in d['bench']['plusargs'] if a.split()[0] == '+test=workload'][0]))
+POWER_FILES    := $(POWER_PACKAGES) $(addprefix $(POWER_SOURCES)/,$(SIM_MODELS)) $(POWER_RTL) scripts/power_dump.sv
+
+$(POWER_SIM)/files.f: $(POWER_DESIGN)
+	@mkdir -p $(@D)
+	printf '%s\n' $(POWER_FILES) > $@
+
+$(POWER_RUN): $(POWER_SIM)/files.f $(POWER_FILES) $(wildcard $(POWER_SOURCES)/tb/*.svh $(POWER_SOURCES)/tests/cases/*.svh)
+	verilator --binary --timing --trace --trace-max-width 4096 --trace-max-array 4096 -j $(THREADS) \
+	  -Wno-fatal --timescale 1ns/1ps $(POWER_INCLUDE) --top-module $(POWER_TOP) \
+	  -Mdir $(POWER_SIM)/verilator -o $(POWER_TOP) -f $(POWER_SIM)/files.f > $(POWER_SIM)/verilator.log 2>&1 \
+	  || { tail -20 $(POWER_SIM)/verilator.log; exit 1; }
+
+# The dump is kept only from a run that passes
+$(POWER_SIM)/workload.vcd: $(POWER_RUN)
+	$(POWER_RUN) $(POWER_ARGS) +period_ns=$(SIM_PERIOD) +dump=$@.new > $(POWER_SIM)/workload.log 2>&1 \
+	  || { tail -20 $(POWER_SIM)/workload.log; exit 1; }
+	grep -v '^- ' $(POWER_SIM)/workload.log | tail -1 | grep -qx 'BENCH PASS' \
+	  || { tail -20 $(POWER_SIM)/workload.log; exit 1; }
+	mv $@.new $@
+	grep '^steady window' $(POWER_SIM)/workload.log
+
+ACTIVITY_ARGS = --netlist $(POWER_BUILD)/final.v --design $(POWER_DESIGN) --scope $(POWER_TOP).bench.dut \
+  --window $(POWER_TOP).steady --period $(SIM_PERIOD) --macro-output fakeram7_256x34/rd_out
+
+$(POWER_SIM)/activity.tcl: $(POWER_SIM)/workload.vcd $(POWER_BUILD)/final.v scripts/activity.py
+	python3 scripts/activity.py --vcd $< $(ACTIVITY_ARGS) --output $@ > $(POWER_SIM)/activity.log 2>&1 \
+	  || { cat $(POWER_SIM)/activity.log; exit 1; }
+	cat $(POWER_SIM)/activity.log
+
+$(POWER_BUILD)/power_%.rpt: $(POWER_SIM)/activity.tcl $(POWER_BUILD)/final.odb $(POWER_BUILD)/final.spef \
+                            scripts/power_report.tcl flow/libraries.tcl $(SDC)
+	BUILD_DIR=$(abspath $(POWER_BUILD)) POWER_CORNER=$(shell echo $* | tr a-z A-Z) ILD_MODE=func \
+	  POWER_ACTIVITY=$(abspath $<) POWER_REPORT=$(abspath $@) \
+	  $(call layout,scripts/power_report.tcl,$(POWER_BUILD)/power_$*.log)
+
+power-activity: $(POWER_SIM)/activity.tcl
+
+power: $(POWER_BUILD)/power_$(power_corner).rpt
+	cat $<
+
+eco-power: $(ECO_BUILD)/sources.done
+	$(MAKE) power POWER_BUILD=$(ECO_BUILD) POWER_DESIGN=$(ECO_BUILD)/design.json POWER_SOURCES=$(ECO_SOURCES)
+
+# The activity must fail on a dump without the design's scope
+power-fails: $(POWER_SIM)/workload.vcd $(POWER_BUILD)/final.v
+	mkdir -p $(POWER_SIM)/bad_case
+	sed 's/^\( *\$$scope module\) dut /\1 other /' $< > $(POWER_SIM)/bad_case/workload.vcd
+	if python3 scripts/activity.py --vcd $(POWER_SIM)/bad_case/workload.vcd $(ACTIVITY_ARGS) \
+	    --output $(POWER_SIM)/bad_case/activity.tcl > $(POWER_SIM)/bad_case/activity.log 2>&1; then \
+	  echo "activity.py passed a dump without the design"; exit 1; \
+	fi
+	grep '^FAIL activity: no design scope' $(POWER_SIM)/bad_case/activity.log
+
+# Release 1.2 has release 1.1's sources, so it takes that dump
+rec-power: $(ECO_BUILD)/sources.done
+	$(MAKE) power POWER_BUILD=$(REC_BUILD) POWER_DESIGN=$(ECO_BUILD)/design.json POWER_SOURCES=$(ECO_SOURCES) \
+	  POWER_SIM=build/power/eco
+
+.PHONY: power-activity power eco-power rec-power power-fails
+
+# =============================================================================
+# Release 1.2: power and area recovery on release 1.1's layout
+# =============================================================================
+
+# The recovery's stages edit release 1.1's routed database and write their
+# outputs to REC_BUILD under the base flow's names. Its timing runs one
+# corner and one mode a session, on its own extraction, as sign-off does.
+REC_BUILD       := build/rec
+REC_DIR         := $(abspath $(REC_BUILD))
+REC_SCENARIOS   := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+TIMING_TOOL     := openroad
+REC_SEQ_LIBS    := $(foreach flavor,LVT RVT SLVT,$(foreach corner,SS TT FF, \
+                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavor)_$(corner)_nldm_220123.lib))
+
+rec_env = BUILD_DIR=$(REC_DIR) REC_DIR=$(REC_DIR) REC_SCRIPTS=$(abspath recovery) REC_LIB_DIR=$(REC_DIR)/lib \
+          LEF_FILES="$(LEF_FILES)"
+
+rec_session        := recovery/session.tcl recovery/buffers.tcl $(SDC) $(REC_BUILD)/lib.done
+rec_routed_session := flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) \
+                      $(RULES)/padding.tcl $(RULES)/layers.tcl
+
+rec_lib_inputs             := $(REC_SEQ_LIBS)
+rec_start_inputs           := $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def
+rec_start_spef_inputs      := recovery/extract.tcl $(REC_BUILD)/start.def
+rec_start_measure_inputs   := recovery/measure.tcl $(rec_session) $(REC_BUILD)/start.def $(REC_BUILD)/start.spef
+rec_select_inputs          := recovery/select_buffers.py $(REC_BUILD)/measure/start.done
+rec_remove_inputs          := recovery/remove.tcl recovery/buffers.tcl $(rec_routed_session) $(REC_BUILD)/start.odb \
+                              $(REC_BUILD)/removals.txt
+rec_removed_inputs         := recovery/route.tcl $(rec_routed_session) $(REC_BUILD)/remove.odb
+rec_removed_spef_inputs    := recovery/extract.tcl $(REC_BUILD)/removed.def
+rec_removed_measure_inputs := recovery/measure.tcl $(rec_session) $(REC_BUILD)/removed.def $(REC_BUILD)/removed.spef
+rec_swap_inputs            := recovery/swap.tcl $(rec_session) $(REC_BUILD)/removed.odb $(REC_BUILD)/removed.spef \
+                              $(REC_BUILD)/measure/removed.done $(RULES)/padding.tcl
+rec_resize_inputs          := recovery/resize.tcl recovery/buffers.tcl $(rec_routed_session) $(REC_BUILD)/removed.odb \
+                              $(REC_BUILD)/vt_swaps.txt $(REC_BUILD)/resizes.txt
+rec_routed_inputs          := recovery/route.tcl $(rec_routed_session) $(REC_BUILD)/resize.odb
+rec_routed_spef_inputs     := recovery/extract.tcl $(REC_BUILD)/routed.def
+rec_routed_measure_inputs  := recovery/measure.tcl $(rec_session) $(REC_BUILD)/routed.def $(REC_BUILD)/routed.spef
+rec_repair_inputs          := recovery/repair.tcl $(rec_routed_session) $(REC_BUILD)/routed.odb \
+                              $(REC_BUILD)/measure/routed.done
+rec_finish_inputs          := flow/finish.tcl tools/layout/finish.tcl flow/corners.tcl $(SDC) $(REC_BUILD)/eco.odb \
+                              $(RULES)/layers.tcl
+rec_netlist_inputs         := flow/netlist.tcl flow/libraries.tcl $(REC_BUILD)/final.odb
+rec_gds_inputs             := scripts/gds_merge.py $(REC_BUILD)/final.def
+rec_views_inputs           := flow/views.tcl flow/libraries.tcl $(SDC) $(REC_BUILD)/final.odb $(REC_BUILD)/final.spef \
+                              $(RULES)/tracks.tcl
+
+REC_STAGES := lib start start_spef start_measure select remove removed removed_spef removed_measure swap resize \
+              routed routed_spef routed_measure repair finish netlist gds views
+
+$(foreach stage,$(REC_STAGES),$(REC_BUILD)/$(stage).stamp): $(REC_BUILD)/%.stamp: $$(rec_$$*_inputs) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(rec_$*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Run-time copies of the register views: the clock gates' arcs lose their
+# condition, so that a gate whose test enable is held at 1 in shift mode
+# still passes the clock and its registers are timed, as in sign-off.
+$(REC_BUILD)/lib.done: $(REC_BUILD)/lib.stamp
+	mkdir -p $(REC_BUILD)/lib
+	for lib in $(REC_SEQ_LIBS); do \
+	  sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(REC_BUILD)/lib/$$(basename $$lib) || exit 1; \
+	done
+	cd $(REC_BUILD)/lib && sha256sum *.lib > ../lib.done
+
+$(REC_BUILD)/start.odb $(REC_BUILD)/start.def: $(REC_BUILD)/start.stamp
+	cp $(ECO_BUILD)/final.odb $(REC_BUILD)/start.odb
+	cp $(ECO_BUILD)/final.def $(REC_BUILD)/start.def
+
+# $(call rec_extract,STAGE)
+define rec_extract
+	$(rec_env) REC_STAGE=$1 $(TIMING_TOOL) -no_init -no_splash -threads $(THREADS) -exit recovery/extract.tcl \
+	  > $(REC_BUILD)/extract_$1.log 2>&1 || { tail -20 $(REC_BUILD)/extract_$1.log; exit 1; }
+	grep 'RCX-0045' $(REC_BUILD)/extract_$1.log
+endef
+
+# $(call rec_measure,STAGE): the six scenarios side by side, two threads each
+define rec_measure
+	mkdir -p $(REC_BUILD)/measure
+	for scenario in $(REC_SCENARIOS); do \
+	  $(rec_env) ILD_MODE=$${scenario%_*} REC_CORNER=$${scenario#*_} REC_STAGE=$1 \
+	    $(TIMING_TOOL) -no_init -no_splash -threads 2 -exit recovery/measure.tcl \
+	    > $(REC_BUILD)/measure/$1_$$scenario.log 2>&1 & \
+	done; wait
+	for scenario in $(REC_SCENARIOS); do \
+	  grep -q "^measured $$scenario" $(REC_BUILD)/measure/$1_$$scenario.log \
+	    || { tail -20 $(REC_BUILD)/measure/$1_$$scenario.log; exit 1; }; \
+	done
+	cat $(foreach scenario,$(REC_SCENARIOS),$(REC_BUILD)/measure/$1_$(scenario).summary)
+	cd $(REC_BUILD)/measure && sha256sum $1_*.tsv $1_*.summary > $1.done
+endef
+
+# $(call rec_route,FROM,TO)
+define rec_route
+	$(rec_env) ILD_MODE=layout REC_ROUTE_FROM=$1 REC_ROUTE_TO=$2 $(call layout,recovery/route.tcl,$(REC_BUILD)/$2.log)
+	grep 'DRT-0199' $(REC_BUILD)/$2.log | tail -1
+endef
+
+$(REC_BUILD)/start.spef: $(REC_BUILD)/start_spef.stamp
+	$(call rec_extract,start)
+$(REC_BUILD)/measure/start.done: $(REC_BUILD)/start_measure.stamp
+	$(call rec_measure,start)
+
+# Delay buffers chosen on the start's measures, removed and routed
+$(REC_BUILD)/removals.txt: $(REC_BUILD)/select.stamp
+	python3 recovery/select_buffers.py --measure $(REC_BUILD)/measure/start --lef $(LEF_FILES) \
+	  --out $@ --report $(REC_BUILD)/removals.rpt
+$(REC_BUILD)/remove.odb: $(REC_BUILD)/remove.stamp
+	$(rec_env) ILD_MODE=layout $(call layout,recovery/remove.tcl,$(REC_BUILD)/remove.log)
+	grep -E '^(removed|touched)' $(REC_BUILD)/remove.log
+$(REC_BUILD)/removed.odb $(REC_BUILD)/removed.def: $(REC_BUILD)/removed.stamp
+	$(call rec_route,remove,removed)
+$(REC_BUILD)/removed.spef: $(REC_BUILD)/removed_spef.stamp
+	$(call rec_extract,removed)
+$(REC_BUILD)/measure/removed.done: $(REC_BUILD)/removed_measure.stamp
+	$(call rec_measure,removed)
+
+# Threshold swaps and smaller drives chosen on the routed removal with the
+# layout tool's incremental timing, then made in the layout with the
+# drives' nets routed again
+$(REC_BUILD)/vt_swaps.txt $(REC_BUILD)/resizes.txt: $(REC_BUILD)/swap.stamp
+	$(rec_env) REC_CORNER=SS ILD_MODE=func REC_STAGE=removed $(call layout,recovery/swap.tcl,$(REC_BUILD)/swap.log)
+	grep -E '^(candidates|limit|SL to|L to|to a|after)' $(REC_BUILD)/swap.log
+$(REC_BUILD)/resize.odb: $(REC_BUILD)/resize.stamp
+	$(rec_env) ILD_MODE=layout $(call layout,recovery/resize.tcl,$(REC_BUILD)/resize.log)
+	grep -E '^(threshold|resized|touched)' $(REC_BUILD)/resize.log
+$(REC_BUILD)/routed.odb $(REC_BUILD)/routed.def: $(REC_BUILD)/routed.stamp
+	$(call rec_route,resize,routed)
+$(REC_BUILD)/routed.spef: $(REC_BUILD)/routed_spef.stamp
+	$(call rec_extract,routed)
+$(REC_BUILD)/measure/routed.done: $(REC_BUILD)/routed_measure.stamp
+	$(call rec_measure,routed)
+
+$(REC_BUILD)/eco.odb: $(REC_BUILD)/repair.stamp
+	$(rec_env) ILD_MODE=layout $(call layout,recovery/repair.tcl,$(REC_BUILD)/repair.log)
+	grep -E '^(scenario|repair|left)' $(REC_BUILD)/repair.log
+
+$(REC_BUILD)/final.def $(REC_BUILD)/final.spef: $(REC_BUILD)/final.odb
+$(REC_BUILD)/final.odb: $(REC_BUILD)/finish.stamp
+	BUILD_DIR=$(REC_DIR) ILD_MODE=layout $(call layout,flow/finish.tcl,$(REC_BUILD)/finish.log)
+	grep -E '^(wiring faults|tns|wns|worst)' $(REC_BUILD)/finish.log
+$(REC_BUILD)/final.v: $(REC_BUILD)/netlist.stamp
+	BUILD_DIR=$(REC_DIR) $(call layout,flow/netlist.tcl,$(REC_BUILD)/netlist.log)
+$(REC_BUILD)/final.gds: $(REC_BUILD)/gds.stamp
+	klayout -zz -rd tech=$(KLAYOUT_TECH) -rd lefs="$(LEF_FILES)" -rd cells="$(CELL_GDS)" \
+	  -rd allow_empty='fakeram7_.*' -rd top=ild -rd def_in=$(REC_BUILD)/final.def -rd gds_out=$@ \
+	  -r scripts/gds_merge.py > $(REC_BUILD)/gds.log 2>&1 || { tail -20 $(REC_BUILD)/gds.log; exit 1; }
+	tail -1 $(REC_BUILD)/gds.log
+
+REC_VIEWS := $(foreach corner,ss tt ff,$(REC_BUILD)/views/ild_$(corner).lib) \
+             $(REC_BUILD)/views/ild_shift.sdc $(REC_BUILD)/views/scan_chains.txt
+$(REC_BUILD)/views/ild_%.lib: $(REC_BUILD)/views.stamp
+	mkdir -p $(@D)
+	BUILD_DIR=$(REC_DIR) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) ILD_MODE=func ILD_VIEWS=1 \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+$(REC_BUILD)/views/ild_shift.sdc: $(REC_BUILD)/views.stamp
+	mkdir -p $(@D)
+	BUILD_DIR=$(REC_DIR) VIEW_CORNER=SS ILD_MODE=shift ILD_VIEWS=1 \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash flow/views.tcl > $(@D)/views_shift.log 2>&1 \
+	  || { tail -20 $(@D)/views_shift.log; exit 1; }
+
+# The recovery keeps every register, so the chains are release 1.1's
+$(REC_BUILD)/views/scan_chains.txt: $(REC_BUILD)/final.odb $(ECO_BUILD)/views/scan_chains.txt
+	mkdir -p $(@D)
+	cp $(ECO_BUILD)/views/scan_chains.txt $@
+
+rec: $(REC_BUILD)/final.gds $(REC_BUILD)/final.v $(REC_VIEWS) $(ECO_BUILD)/synth.v
+
+# Delay buffers of release 1.1 and of the recovery, by the structural rule
+# of the selection; fewer than REC_MIN_REMOVED removed fails
+REC_MIN_REMOVED ?= 1000
+$(ECO_BUILD)/delay_buffers.txt: $(ECO_BUILD)/final.odb recovery/count_buffers.tcl recovery/buffers.tcl
+	BUILD_DIR=$(ECO_DIR) ILD_MODE=func REC_SCRIPTS=$(abspath recovery) \
+	  $(call layout,recovery/count_buffers.tcl,$(ECO_BUILD)/count_buffers.log)
+$(REC_BUILD)/delay_buffers.txt: $(REC_BUILD)/final.odb recovery/count_buffers.tcl recovery/buffers.tcl
+	BUILD_DIR=$(REC_DIR) ILD_MODE=func REC_SCRIPTS=$(abspath recovery) \
+	  $(call layout,recovery/count_buffers.tcl,$(REC_BUILD)/count_buffers.log)
+rec-count: $(ECO_BUILD)/delay_buffers.txt $(REC_BUILD)/delay_buffers.txt
+	python3 recovery/compare_buffers.py $(ECO_BUILD)/delay_buffers.txt $(REC_BUILD)/delay_buffers.txt \
+	  --min-removed $(REC_MIN_REMOVED)
+
+# The comparison must fail on release 1.1 against itself
+rec-count-fails: $(ECO_BUILD)/delay_buffers.txt
+	if python3 recovery/compare_buffers.py $(ECO_BUILD)/delay_buffers.txt $(ECO_BUILD)/delay_buffers.txt \
+	    --min-removed $(REC_MIN_REMOVED) > $(REC_BUILD)/compare_buffers_bad.log 2>&1; then \
+	  echo "compare_buffers passed a layout without removals"; exit 1; \
+	fi
+	grep '^FAIL delay buffers removed' $(REC_BUILD)/compare_buffers_bad.log
+
+# The recovery's netlist against the patched RTL of release 1.1
+rec-equivalence: $(REC_BUILD)/final.v $(ECO_BUILD)/synth.v
+	rm -rf $(REC_BUILD)/equivalence && mkdir -p $(REC_BUILD)/equivalence/in
+	$(call reference,$(REC_BUILD)/equivalence/in/ref.v,$$(ls $(ECO_SOURCES)/rtl/*.sv | sort),$(LIB_FILES))
+	cp $(REC_BUILD)/equivalence_netlist.v $(REC_BUILD)/equivalence/in/netlist.v
+	cp -r $(ECO_BUILD)/synth_stages $(REC_BUILD)/equivalence/in/stages
+	$(call job,$(REC_BUILD)/equivalence,$(LIB_FILES))
+	$(call equivalence,$(REC_BUILD)/equivalence)
+
+# Routed design checks on the recovery's layout, and its abstract against
+# release 1.1's
+REC_VIEW_FILES = --def $(REC_BUILD)/final.def --lef $(REC_BUILD)/views/ild.lef --netlist $(REC_BUILD)/final.v \
+  --liberty $(foreach corner,ss tt ff,$(REC_BUILD)/views/ild_$(corner).lib) \
+  --sdc-func $(REC_BUILD)/views/ild_func.sdc --sdc-shift $(REC_BUILD)/views/ild_shift.sdc
+rec-check-routed: rec $(RULES)/tracks.tcl
+	BUILD_DIR=$(REC_DIR) $(call layout,scripts/check_layout_rules.tcl,$(REC_BUILD)/check_layout_rules.log)
+	BUILD_DIR=$(REC_DIR) CHECK_NETLIST=$(abspath $(BUILD)/synth.v) \
+	  $(call layout,scripts/check_cells.tcl,$(REC_BUILD)/check_cells.log)
+	BUILD_DIR=$(REC_DIR) $(call layout,scripts/check_clock_tree.tcl,$(REC_BUILD)/check_clock_tree.log)
+	BUILD_DIR=$(REC_DIR) $(call layout,scripts/check_abstract.tcl,$(REC_BUILD)/check_abstract.log)
+	grep -hE '^(PASS|FAIL|INFO)' $(foreach check,layout_rules cells clock_tree abstract,$(REC_BUILD)/check_$(check).log)
+	python3 scripts/check_views.py $(REC_VIEW_FILES) --chains $(REC_BUILD)/views/scan_chains.txt \
+	  > $(REC_BUILD)/check_views.log 2>&1 || { cat $(REC_BUILD)/check_views.log; exit 1; }
+	cat $(REC_BUILD)/check_views.log
+	python3 scripts/compare_abstract.py $(ECO_BUILD)/views/ild.lef $(REC_BUILD)/views/ild.lef \
+	  > $(REC_BUILD)/compare_abstract.log 2>&1 || { cat $(REC_BUILD)/compare_abstract.log; exit 1; }
+	cat $(REC_BUILD)/compare_abstract.log
+
+# Scan flush and four-state reset run on the recovery's netlist
+rec-scan-checks: $(REC_BUILD)/final.v
+	$(MAKE) scan-flush reset-x-netlist SCAN_NETLIST=$(REC_BUILD)/final.v SCAN_BUILD=$(REC_BUILD)/scan
+
+# Worst setup paths of the recovery's layout
+rec-paths: $(REC_BUILD)/final.odb $(REC_BUILD)/final.spef
+	BUILD_DIR=$(REC_DIR) ILD_MODE=func PATHS_STAGE=final $(call layout,scripts/report_paths.tcl,$(REC_BUILD)/paths.log)
+	cat $(REC_BUILD)/paths_final.rpt
+
+# The recovery's cells by unit, with its removed buffers where they stood,
+# its threshold swaps and its smaller drives marked
+rec-picture: $(REC_BUILD)/final.def
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(REC_BUILD)/final.def --lef $(LEF_FILES) \
+	  --start $(ECO_BUILD)/final.def --mark "removed buffers" "#ffffff" $(REC_BUILD)/removals.txt \
+	  --mark "threshold swaps" "#bfef45" $(REC_BUILD)/vt_swaps.txt \
+	  --mark "smaller drives" "#ff4500" $(REC_BUILD)/resizes.txt \
+	  --png doc/images/ild_rec_units.png --table $(REC_BUILD)/units.txt
+	cat $(REC_BUILD)/units.txt
+
+.PHONY: rec rec-count rec-count-fails rec-equivalence rec-check-routed rec-scan-checks rec-paths rec-picture

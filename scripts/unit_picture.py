@@ -121,6 +121,9 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--pixels", type=int, default=720)
+    parser.add_argument("--mark", nargs=3, action="append", default=[], metavar=("LABEL", "COLOUR", "LIST"),
+                        help="draw the cells named first on each line of LIST, enlarged, over the units")
+    parser.add_argument("--start", help="layout that places marked cells missing from --def")
     arguments = parser.parse_args()
 
     die, cells = read_def(arguments.layout, read_sizes(arguments.lef))
@@ -163,8 +166,39 @@ def main():
         top.shapes(layers[unit]).insert(box)
         centres.setdefault(unit, []).append((x + width / 2.0, y + height / 2.0))
 
+    # Marked cells, such as a recovery's swaps and removed buffers, each
+    # drawn where it stands or, once removed, where it stood
+    places = dict((name, (master, x, y, width, height)) for name, master, x, y, width, height in cells)
+    if arguments.start:
+        _, start_cells = read_def(arguments.start, read_sizes(arguments.lef))
+        start_places = dict((name, (master, x, y, width, height))
+                            for name, master, x, y, width, height in start_cells)
+    else:
+        start_places = {}
+    marked = []
+    for label, colour, path in arguments.mark:
+        with open(path) as handle:
+            names = [line.split()[0].replace("\\", "") for line in handle if line.strip()]
+        layer = layout.layer(200 + len(marked), 0, label)
+        by_unit = {}
+        for name in names:
+            place = places.get(name) or start_places.get(name)
+            if place is None:
+                sys.exit("unit_picture: no place for marked cell " + name)
+            master, x, y, width, height = place
+            top.shapes(layer).insert(db.DBox(x, y, x + width, y + height).enlarged(0.3, 0.3))
+            unit = unit_of(name, master) or "top level"
+            by_unit[unit] = by_unit.get(unit, 0) + 1
+        marked.append((label, colour, layer, len(names), by_unit))
+        y = die[1] - (len(marked) + 1) * 6.0
+        top.shapes(layer).insert(db.DBox(die[0], y, die[0] + 6.0, y + 4.0))
+        top.shapes(legend).insert(db.DText(label, db.DTrans(db.DVector(die[0] + 8.0, y + 2.0))))
+
     # Cell count and 90% box of each unit
     with open(arguments.table, "w") as table:
+        for label, colour, layer, count, by_unit in marked:
+            table.write("%s: %d (%s)\n" % (label, count, ", ".join(
+                "%s %d" % (unit, by_unit[unit]) for unit in sorted(by_unit, key=lambda unit: -by_unit[unit]))))
         table.write("%-22s %7s   %s\n" % ("unit", "cells", "box holding 90% of its cells (um)"))
         for unit in list(colours):
             points = centres.get(unit, [])
@@ -194,10 +228,13 @@ def main():
 
     for unit, layer in layers.items():
         show(layout.get_info(layer).layer, int(colours[unit][1:], 16))
+    for label, colour, layer, count, by_unit in marked:
+        show(layout.get_info(layer).layer, int(colour[1:], 16))
     show(100, 0xffffff)
     show(101, 0xffffff)
     view.max_hier()
-    extent = db.DBox(die[0] - 2.0, die[1] - 2.0, die[2] + 66.0, die[3] + 2.0)
+    extent = db.DBox(die[0] - 2.0, die[1] - 2.0 - 6.0 * (len(marked) + 1) * (1 if marked else 0),
+                     die[2] + 66.0, die[3] + 2.0)
     view.zoom_box(extent)
     height = int(arguments.pixels * extent.height() / extent.width())
     view.save_image(arguments.png, arguments.pixels, height)
