@@ -31,6 +31,11 @@ prefix a 2-byte displacement unless REX.W is in effect, was reviewed once
 against Sections 7 and 8 of the specification by working the change's byte
 strings through them. Its faults are ECO-1 to ECO-3.
 
+The power and area recovery of release 1.2 was reviewed once, before its
+first run, against its goals, the sign-off command's figures and the rule
+that releases 1.0 and 1.1 rebuild to the byte. Its faults are REC-1 to
+REC-5.
+
 The findings, their fixes and the test or run that covers each are listed in
 the next table. Bench runs are named by their plusargs, and layout runs by
 their records in ``runs/``. A check that has not been run yet is marked
@@ -300,6 +305,56 @@ open.
        escape byte takes effect, as Section 7.3 has it.
      - Run ``+test=decode +seed=11``, with 66 48 0F 84 11 22 33 44 at
        length 8 among its examples.
+
+   * - REC-1
+     - serious
+     - Release 1.2 work. Release 1.1's cell area, 8,868.98 um2, already met
+       an area goal of 8,869.0, and nothing counted hold buffers, so a run
+       that removed 50 buffers passed every goal.
+     - The goals of ``signoff/ild_rec.toml`` hold cells_removed at 1,000 or
+       more and the cell area at the dry run's estimate, and ``make
+       rec-count`` counts the delay buffers of both layouts by structure and
+       fails below 1,000 removed.
+     - The release 1.2 sign-off run of ``runs/2026-12-20-release-1.2.rst``
+       and its buffer count.
+   * - REC-2
+     - serious
+     - Release 1.2 work. power_mw is taken at TT, where 1,018 hold buffers
+       moved it by under 0.1 mW and every SLVT swap together saves about
+       0.08 mW, so a 5% cut of the logic's power was out of reach and would
+       have blocked the release run.
+     - The threshold swaps are judged by the project's own power report at
+       SS (``make rec-power``), and the power_mw goal is set from the dry
+       run's estimate.
+     - The own power reports at SS and TT and the power_mw goal of the
+       release 1.2 sign-off run.
+   * - REC-3
+     - serious
+     - Release 1.2 work. A structural search finds the output buffer of
+       slot_valid[0], with ample slack, and removes it, and sign-off's
+       electrical check fails on a port without a buffer.
+     - The structural rule leaves out every buffer whose input or output net
+       reaches a port, and the swaps leave such buffers unchanged.
+     - Sign-off's electrical check on release 1.2.
+   * - REC-4
+     - serious
+     - Release 1.2 work. The timing fix of the hold difference placed in
+       ``tools/layout/eco.tcl`` or ``extraction.tcl`` changes release 1.0's
+       routed repair at its 16 ps margin, so release 1.0's and 1.1's final
+       DEFs change.
+     - The fix stands only in the recovery's own scripts
+       (``recovery/session.tcl``, ``extract.tcl``); no input of a release
+       1.0 or 1.1 stage changes.
+     - The byte-equal final DEFs of releases 1.0 and 1.1 in the clean
+       ``make signoff``.
+   * - REC-5
+     - minor
+     - Release 1.2 work. The bench run again on release 1.2's configuration
+       takes CI from 18.1 to about 23.5 minutes.
+     - CI runs only the lock and design checks on release 1.2's
+       configuration (``make ci-rec-design``); its bench is release 1.1's,
+       which ``ci-eco-bench`` runs.
+     - The CI time of a clean clone.
 
 2. Figures found sound
 ======================
