@@ -316,13 +316,17 @@ ci: ci-bench ci-eco-bench ci-rec-design ci-flow
 # The ECO of release 1.1 is built on the release's layout and signed off
 # in its own configuration after it.
 # Release 1.2's recovery is built on release 1.1's layout in turn. The
-# three sign-off runs go side by side, each in its own folder.
+# layouts are built one after the other; then the project's checks run
+# side by side with the three sign-off runs, each in its own folder.
 SIGNOFF_JOBS ?= 4
 ECO_SIGNOFF_CONFIG := signoff/ild_eco.toml
 REC_SIGNOFF_CONFIG := signoff/ild_rec.toml
-signoff: all check check-fails check-routed check-routed-fails equivalence scan-checks paths \
-         eco eco-check-routed eco-check-fails eco-equivalence eco-scan-checks eco-paths \
-         rec rec-check-routed rec-count rec-count-fails rec-equivalence rec-scan-checks rec-paths rec-power
+SIGNOFF_CHECKS := check check-fails check-routed check-routed-fails equivalence scan-checks paths \
+                  eco-check-routed eco-check-fails eco-equivalence eco-scan-checks eco-paths \
+                  rec-check-routed rec-count rec-count-fails rec-equivalence rec-scan-checks rec-paths rec-power
+signoff:
+	$(MAKE) all eco rec
+	$(MAKE) -j4 $(SIGNOFF_CHECKS) > build/signoff-checks.log 2>&1 & \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild $(SIGNOFF_ARGS) \
 	  > build/signoff-ild.log 2>&1 & \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild-1.1 $(SIGNOFF_ARGS) \
@@ -330,7 +334,8 @@ signoff: all check check-fails check-routed check-routed-fails equivalence scan-
 	signoff run $(REC_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild-1.2 $(SIGNOFF_ARGS) \
 	  > build/signoff-ild-1.2.log 2>&1 & \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	tail -3 build/signoff-ild.log build/signoff-ild-1.1.log build/signoff-ild-1.2.log; exit $$status
+	tail -3 build/signoff-ild.log build/signoff-ild-1.1.log build/signoff-ild-1.2.log; \
+	grep -E '^(PASS|FAIL)|Error' build/signoff-checks.log; exit $$status
 
 .PHONY: ci ci-bench ci-eco-bench ci-rec-design signoff
 
