@@ -716,6 +716,13 @@ $(REC_BUILD)/measure/start.done: $(REC_BUILD)/start_measure.stamp
 $(REC_BUILD)/removals.txt: $(REC_BUILD)/select.stamp
 	python3 recovery/select_buffers.py --measure $(REC_BUILD)/measure/start --lef $(LEF_FILES) \
 	  --out $@ --report $(REC_BUILD)/removals.rpt
+# Dry-run figures of the selection: area, flavors and Liberty leakage at SS
+rec-estimate: $(REC_BUILD)/resizes.txt
+	python3 recovery/estimate.py --def $(REC_BUILD)/start.def --lef $(LEF_FILES) \
+	  --liberty $(filter-out %SEQ_LVT_SS_nldm_220123.lib %SEQ_RVT_SS_nldm_220123.lib %SEQ_SLVT_SS_nldm_220123.lib,$(LIB_FILES)) \
+	  $(foreach flavor,LVT RVT SLVT,$(REC_BUILD)/lib/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib) \
+	  --removals $(REC_BUILD)/removals.txt --vt-swaps $(REC_BUILD)/vt_swaps.txt --resizes $(REC_BUILD)/resizes.txt
+
 $(REC_BUILD)/remove.odb: $(REC_BUILD)/remove.stamp
 	$(rec_env) ILD_MODE=layout $(call layout,recovery/remove.tcl,$(REC_BUILD)/remove.log)
 	grep -E '^(removed|touched)' $(REC_BUILD)/remove.log
@@ -847,4 +854,4 @@ rec-picture: $(REC_BUILD)/final.def
 	  --png doc/images/ild_rec_units.png --table $(REC_BUILD)/units.txt
 	cat $(REC_BUILD)/units.txt
 
-.PHONY: rec rec-count rec-count-fails rec-equivalence rec-check-routed rec-scan-checks rec-paths rec-picture
+.PHONY: rec rec-estimate rec-count rec-count-fails rec-equivalence rec-check-routed rec-scan-checks rec-paths rec-picture

@@ -15,19 +15,7 @@ import gzip
 import re
 import sys
 
-
-def read_areas(lef_files):
-    areas = {}
-    for path in lef_files:
-        name = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE":
-                    areas[name] = float(words[1]) * float(words[3])
-    return areas
+from select_buffers import read_areas
 
 
 def read_leakage(lib_files):
