@@ -326,15 +326,15 @@ SIGNOFF_CHECKS := check check-fails check-routed check-routed-fails equivalence 
                   rec-check-routed rec-count rec-count-fails rec-equivalence rec-scan-checks rec-paths rec-power
 signoff:
 	$(MAKE) all eco rec
-	$(MAKE) -j4 $(SIGNOFF_CHECKS) > build/signoff-checks.log 2>&1 & \
+	$(MAKE) -j4 $(SIGNOFF_CHECKS) > build/signoff-checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild $(SIGNOFF_ARGS) \
-	  > build/signoff-ild.log 2>&1 & \
+	  > build/signoff-ild.log 2>&1 & base=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild-1.1 $(SIGNOFF_ARGS) \
-	  > build/signoff-ild-1.1.log 2>&1 & \
+	  > build/signoff-ild-1.1.log 2>&1 & eco=$$!; \
 	signoff run $(REC_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild-1.2 $(SIGNOFF_ARGS) \
-	  > build/signoff-ild-1.2.log 2>&1 & \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	tail -3 build/signoff-ild.log build/signoff-ild-1.1.log build/signoff-ild-1.2.log; \
+	  > build/signoff-ild-1.2.log 2>&1 & rec=$$!; \
+	status=0; for pid in $$checks $$base $$eco $$rec; do wait $$pid || status=1; done; \
+	for log in build/signoff-ild.log build/signoff-ild-1.1.log build/signoff-ild-1.2.log; do tail -n 3 $$log; done; \
 	grep -E '^(PASS|FAIL)|Error' build/signoff-checks.log; exit $$status
 
 .PHONY: ci ci-bench ci-eco-bench ci-rec-design signoff
