@@ -849,7 +849,7 @@ rec-picture: $(REC_BUILD)/final.def
 	mkdir -p doc/images
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(REC_BUILD)/final.def --lef $(LEF_FILES) \
 	  --start $(ECO_BUILD)/final.def --mark "removed buffers" "#ffffff" $(REC_BUILD)/removals.txt \
-	  --mark "threshold swaps" "#bfef45" $(REC_BUILD)/vt_swaps.txt \
+	  --mark "threshold swaps" "#ff00ff" $(REC_BUILD)/vt_swaps.txt \
 	  --mark "smaller drives" "#ff4500" $(REC_BUILD)/resizes.txt \
 	  --png doc/images/ild_rec_units.png --table $(REC_BUILD)/units.txt
 	cat $(REC_BUILD)/units.txt
