@@ -57,7 +57,11 @@ foreach line [read_list $rec_dir/resizes.txt] {
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
     error "$name is not a $old in the database"
   }
+  # A mirrored cell keeps its right edge through the swap, so its lower
+  # left corner is set back: the cell stays where it stood.
+  set location [$inst getLocation]
   $inst swapMaster [[ord::get_db] findMaster $new]
+  $inst setLocation {*}$location
   foreach iterm [signal_iterms $inst] {
     if {[$iterm getNet] ne "NULL"} {
       dict set touched [[$iterm getNet] getName] 1

@@ -37,7 +37,10 @@ max = 0
 # release 1.1's layout: 2,235 delay buffers removed (170.99 um2), 6,986
 # threshold swaps and 3,492 smaller drives on 9,836 cells, cell area
 # 8,638.94 um2, no cell added; 7,195 nets touched, 8,029 with new wiring
-# once routed, the router's neighbours included.
+# once routed, the router's neighbours included. Sign-off also counts the
+# removed buffers' 2,235 output nets as rerouted, which a first run showed
+# (10,291 where the wiring alone gave 8,056), so the bound is 10,264 and
+# some room.
 [[goal]]
 figure = "cells_removed"
 min = 1000
@@ -56,7 +59,7 @@ max = 9900
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8500
+max = 10600
 
 # The own power report at TT read 0.58 mW less in its steady window, whose
 # register toggle rate is 4.3 times the whole run's that sign-off uses:
