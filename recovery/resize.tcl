@@ -61,7 +61,9 @@ foreach line [read_list $rec_dir/resizes.txt] {
   # left corner is set back: the cell stays where it stood.
   set location [$inst getLocation]
   $inst swapMaster [[ord::get_db] findMaster $new]
+  $inst setPlacementStatus PLACED
   $inst setLocation {*}$location
+  $inst setPlacementStatus LOCKED
   foreach iterm [signal_iterms $inst] {
     if {[$iterm getNet] ne "NULL"} {
       dict set touched [[$iterm getNet] getName] 1
