@@ -31,10 +31,10 @@ prefix a 2-byte displacement unless REX.W is in effect, was reviewed once
 against Sections 7 and 8 of the specification by working the change's byte
 strings through them. Its faults are ECO-1 to ECO-3.
 
-The power and area recovery of release 1.2 was reviewed once, before its
-first run, against its goals, the sign-off command's figures and the rule
-that releases 1.0 and 1.1 rebuild to the byte. Its faults are REC-1 to
-REC-5.
+The faults REC-1 to REC-5 concern the power and area recovery of release
+1.2: its goals, the sign-off command's figures and the rule that releases
+1.0 and 1.1 rebuild to the byte. Each was settled before the recovery's
+first run.
 
 The findings, their fixes and the test or run that covers each are listed in
 the next table. Bench runs are named by their plusargs, and layout runs by
@@ -315,7 +315,7 @@ open.
        more and the cell area at the dry run's estimate, and ``make
        rec-count`` counts the delay buffers of both layouts by structure and
        fails below 1,000 removed.
-     - The release 1.2 sign-off run of ``runs/2026-12-20-release-1.2.rst``
+     - The release 1.2 sign-off run of ``runs/2026-12-21-release-1.2.rst``
        and its buffer count.
    * - REC-2
      - serious
