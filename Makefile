@@ -316,8 +316,10 @@ ci: ci-bench ci-eco-bench ci-rec-design ci-flow
 # The ECO of release 1.1 is built on the release's layout and signed off
 # in its own configuration after it.
 # Release 1.2's recovery is built on release 1.1's layout in turn. The
-# layouts are built one after the other; then the project's checks run
-# side by side with the three sign-off runs, each in its own folder.
+# layouts are built one after the other, then the project's checks run on
+# them, and then the three sign-off runs go side by side, each in its own
+# folder. Each run holds up to 11 GB, so the checks, whose simulator builds
+# take several more, do not run beside them.
 SIGNOFF_JOBS ?= 4
 ECO_SIGNOFF_CONFIG := signoff/ild_eco.toml
 REC_SIGNOFF_CONFIG := signoff/ild_rec.toml
@@ -326,16 +328,16 @@ SIGNOFF_CHECKS := check check-fails check-routed check-routed-fails equivalence 
                   rec-check-routed rec-count rec-count-fails rec-equivalence rec-scan-checks rec-paths rec-power
 signoff:
 	$(MAKE) all eco rec
-	$(MAKE) -j4 $(SIGNOFF_CHECKS) > build/signoff-checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -j4 $(SIGNOFF_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild $(SIGNOFF_ARGS) \
 	  > build/signoff-ild.log 2>&1 & base=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild-1.1 $(SIGNOFF_ARGS) \
 	  > build/signoff-ild-1.1.log 2>&1 & eco=$$!; \
 	signoff run $(REC_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild-1.2 $(SIGNOFF_ARGS) \
 	  > build/signoff-ild-1.2.log 2>&1 & rec=$$!; \
-	status=0; for pid in $$checks $$base $$eco $$rec; do wait $$pid || status=1; done; \
+	status=0; for pid in $$base $$eco $$rec; do wait $$pid || status=1; done; \
 	for log in build/signoff-ild.log build/signoff-ild-1.1.log build/signoff-ild-1.2.log; do tail -n 3 $$log; done; \
-	grep -E '^(PASS|FAIL)|Error' build/signoff-checks.log; exit $$status
+	exit $$status
 
 .PHONY: ci ci-bench ci-eco-bench ci-rec-design signoff
 
