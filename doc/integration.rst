@@ -329,3 +329,47 @@ The level above needs no change of floorplan, pins, clock balancing or
 supply for release 1.1; it takes the new netlist, parasitics, GDS and timing
 views.
 
+
+12. Release 1.2
+===============
+
+Release 1.2 recovers power and cell area on release 1.1's routed layout
+with the function, pins, outline and clock tree unchanged (record
+``runs/2026-12-20-release-1.2.rst``). 2,235 delay buffers of the hold
+repairs were removed, 6,986 cells moved to a higher threshold voltage and
+3,492 to a smaller drive in place, and the touched nets were routed
+again. ``make rec`` builds its views into ``build/rec`` with the targets of
+Section 9.
+
+For the level above, release 1.2 changes the following:
+
+.. table:: Views of release 1.2 against release 1.1
+
+   ============================== ===============================================
+   View                           Change
+   ============================== ===============================================
+   abstract (``ild.lef``)         none: the file equals release 1.1's, and
+                                  ``make rec-check-routed`` compares the pins
+                                  and outline
+   timing views (``ild_*.lib``)   rewritten from the recovery's layout; the
+                                  clock-to-output arcs change by -6 to
+                                  +118 ps at SS (-13 to +35 ps at FF), most
+                                  on restart_addr, the input setup arcs by
+                                  -71 to +77 ps and the input hold arcs by
+                                  -38 to +63 ps at SS (-12 to +29 ps at FF),
+                                  where hold buffers behind the inputs were
+                                  removed; the area is 230.0 um2 smaller
+   constraints (``ild_*.sdc``)    none: the files equal release 1.1's
+   scan chain list                none: no register changes
+   netlist, DEF, SPEF, GDS        2,235 buffers and their nets fewer,
+                                  9,836 cells of another flavor or drive,
+                                  10,269 nets routed again
+   power                          power_mw at TT 40.08 mW against 40.23; leakage at SS of the cells 0.477 mW against 0.800 (own report)
+   ============================== ===============================================
+
+Every port still meets the budgets of Section 6 at sign-off, which counts
+them from the mean clock arrival with a minimum input delay of 0. The level
+above needs no change of floorplan, pins, clock balancing or supply for
+release 1.2; it takes the new netlist, parasitics, GDS and timing views,
+and should time its own paths to the restart_addr outputs and into the
+inputs again with them, since those arcs moved the most.

@@ -29,3 +29,18 @@ ild-1.1,setup_slack_ns,0.01934
 ild-1.1,synth_cells,48183
 ild-1.1,timed_endpoints,35298
 ild-1.1,wire_length_um,537180
+ild-1.2,bench_bytes_per_cycle,32
+ild-1.2,bench_instructions_per_cycle,4
+ild-1.2,cell_area_um2,8638.94
+ild-1.2,core_area_um2,23803.8
+ild-1.2,die_area_um2,26598.9
+ild-1.2,excepted_endpoints,404
+ild-1.2,exceptions,10
+ild-1.2,hold_slack_ns,0.002006
+ild-1.2,max_delays_ns,1.25
+ild-1.2,period_ns,1.25
+ild-1.2,power_mw,40.0777
+ild-1.2,setup_slack_ns,0.017328
+ild-1.2,synth_cells,48183
+ild-1.2,timed_endpoints,35298
+ild-1.2,wire_length_um,536727
