@@ -22,3 +22,8 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,cell_um2,slvt_pct,reco
 2026-12-20T17:44,2026-12-20T05:33,sign-off (release 1.0 layout rebuilt from f649dd9; DEF equal),20.1,0,16.1,0,0,23804,8865,12.9,runs/2026-12-20-release-1.1.rst
 2026-12-20T18:28,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.1 ECO on the release 1.0 layout),19.3,0,15.6,0,0,23804,8869,12.9,runs/2026-12-20-release-1.1.rst
 2026-12-20T19:01,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off --release (release 1.1; layout of run 18:28),19.3,0,15.6,0,0,23804,8869,12.9,runs/2026-12-20-release-1.1.rst
+2026-12-20T22:13,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.2 dev layout of attempt 3; goals missed: cells_moved 460 and nets_rerouted 10291),17.4,0,1.9,0,0,23804,8639,7.1,runs/2026-12-21-release-1.2.rst
+2026-12-20T23:50,2026-12-20T05:33,sign-off (release 1.0 layout rebuilt from cf0d254; DEF equal),20.1,0,16.1,0,0,23804,8865,12.9,runs/2026-12-21-release-1.2.rst
+2026-12-20T23:50,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.1 layout rebuilt from cf0d254; DEF equal),19.3,0,15.6,0,0,23804,8869,12.9,runs/2026-12-21-release-1.2.rst
+2026-12-21T00:47,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.2 recovery on the release 1.1 layout),17.3,0,2.0,0,0,23804,8639,6.5,runs/2026-12-21-release-1.2.rst
+2026-12-21T00:58,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off --release (release 1.2; layout of run 00:47),17.3,0,2.0,0,0,23804,8639,6.5,runs/2026-12-21-release-1.2.rst

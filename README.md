@@ -13,7 +13,8 @@ decodes one instruction at a time, rewrites the marks and restarts the
 stream. The block is placed flat on ASAP7 at 800 MHz (1.25 ns at SS).
 Release 1.1 gives a near branch with a 66 prefix a 2-byte displacement, as
 AMD64 processors do, and was made as a functional ECO on release 1.0's
-routed layout.
+routed layout. Release 1.2 recovers power and cell area on release 1.1's
+routed layout, with the same function, pins, outline and clock tree.
 
 ![Routed cells by unit](doc/images/ild_units.png)
 
@@ -26,8 +27,8 @@ specification (Section 12.3) gives each unit's box, and
 
 ## Targets and results
 
-The specification's targets and the results of both releases are listed
-below. Release 1.0's column is its release run 2026-12-20T13:39 on the
+The specification's targets and the results of the three releases are
+listed below. Release 1.0's column is its release run 2026-12-20T13:39 on the
 layout that `make signoff` had built from a clean checkout of commit e5d46c8.
 Release 1.1's column is run 2026-12-20T18:28 on `signoff/ild_eco.toml`, the
 second sign-off run of a whole `make signoff` from a clean checkout of commit
@@ -35,25 +36,33 @@ f649dd9, which rebuilt release 1.0's layout to the byte (run
 2026-12-20T17:44, with the release run's layout figures) and the ECO on it. Every
 run ended in **SIGNOFF PASS** with every project check passing on the
 layouts (records `runs/2026-12-20-release-1.0.rst` and
-`runs/2026-12-20-release-1.1.rst`).
+`runs/2026-12-20-release-1.1.rst`). Release 1.2's column is run
+2026-12-21T00:47 on `signoff/ild_rec.toml`, on a build of the recovery from a
+clean checkout (record `runs/2026-12-21-release-1.2.rst`), with the
+project's own checks and power report on that layout; the last four rows
+are the recovery's own targets.
 
-| Target | Limit | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Setup at SS, func (extracted, 5% OCV, 38 ps uncertainty) | slack >= 0 | 20.1 ps (TT 219.3, FF 299.2; shift 939 ps) | 19.3 ps (TT 218.9, FF 298.7; shift 938 ps) |
-| Hold, both modes, SS, TT and FF | slack >= 0 | 16.1 ps (FF; SS 41.1, TT 26.1) | 15.6 ps (FF; SS 41.1, TT 26.1) |
-| Throughput | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle |
-| Latency, west to east | at most 10 cycles, fixed | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch |
-| Skew, insertion delay at SS on clk (specification 13.1, `make check-clock`) | 80 ps, 350 ps | 37.0 ps, 274.8 ps | 37.0 ps, 274.8 ps |
-| SLVT share | at most 32% of cells | 12.9% | 12.9% |
-| Size | about 50,000 instances, bar 75,000 | 52,599 cells synthesized, 8,253 registers; 64,241 placed | 64,280 placed (39 ECO gates); the patched RTL synthesizes to 48,183 |
-| Outline | rectangle 1.5:1, 46% start | 197.424 x 134.730 um (26,599 um2), 1.497:1, 45.9% at the start, 49.8% routed | unchanged, 49.9% routed |
-| Pins | west fetch, fills, restart; east slots, credits; south ring | every bus on its edge in bit order (pin table in the integration notes) | unchanged (abstract equal to release 1.0's) |
-| Static IR drop per rail | 3% | 0.63%, 4.4 mV (estimate: SRAM power estimated) | 0.63%, 4.4 mV (estimate) |
-| Manufacturability rules | trunks M6/M7, padding, every fourth M7 track empty | held in the routed database, reserved tracks open in the abstract (own reports) | held, the three new AND4 gates padded |
-| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | 99.8% of lines, 99.3% of branches |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 in control (28 of 30 with the CONFIG timing case) | 28 of 30, 19 of 20 in control (on the patched RTL) |
-| Scan flush, reset state | every chain, no unknown control output | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---|---|
+| Setup at SS, func (extracted, 5% OCV, 38 ps uncertainty) | slack >= 0 | 20.1 ps (TT 219.3, FF 299.2; shift 939 ps) | 19.3 ps (TT 218.9, FF 298.7; shift 938 ps) | 17.3 ps (TT 213.9, FF 300.1; shift 939 ps) |
+| Hold, both modes, SS, TT and FF | slack >= 0 | 16.1 ps (FF; SS 41.1, TT 26.1) | 15.6 ps (FF; SS 41.1, TT 26.1) | 2.0 ps (FF; SS 10.3, TT 6.5) |
+| Throughput | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle |
+| Latency, west to east | at most 10 cycles, fixed | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch |
+| Skew, insertion delay at SS on clk (specification 13.1, `make check-clock`) | 80 ps, 350 ps | 37.0 ps, 274.8 ps | 37.0 ps, 274.8 ps | 36.4 ps, 274.7 ps |
+| SLVT share | at most 32% of cells | 12.9% | 12.9% | 6.5% |
+| Size | about 50,000 instances, bar 75,000 | 52,599 cells synthesized, 8,253 registers; 64,241 placed | 64,280 placed (39 ECO gates); the patched RTL synthesizes to 48,183 | 62,045 placed (2,235 buffers fewer) |
+| Outline | rectangle 1.5:1, 46% start | 197.424 x 134.730 um (26,599 um2), 1.497:1, 45.9% at the start, 49.8% routed | unchanged, 49.9% routed | unchanged, 48.9% routed |
+| Pins | west fetch, fills, restart; east slots, credits; south ring | every bus on its edge in bit order (pin table in the integration notes) | unchanged (abstract equal to release 1.0's) | unchanged (abstract equal to release 1.1's) |
+| Static IR drop per rail | 3% | 0.63%, 4.4 mV (estimate: SRAM power estimated) | 0.63%, 4.4 mV (estimate) | 0.63%, 4.4 mV (estimate) |
+| Manufacturability rules | trunks M6/M7, padding, every fourth M7 track empty | held in the routed database, reserved tracks open in the abstract (own reports) | held, the three new AND4 gates padded | held, every pin-dense cell padded, no shape on a reserved M7 track |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | 99.8% of lines, 99.3% of branches | release 1.1's bench and RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 in control (28 of 30 with the CONFIG timing case) | 28 of 30, 19 of 20 in control (on the patched RTL) | 28 of 30, 19 of 20 in control (release 1.1's bench) |
+| Scan flush, reset state | every chain, no unknown control output | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known |
+| Delay buffers of the hold repairs (`make rec-count`) | release 1.2: at least 1,000 removed | not counted | 2,821 | 586 (2,235 removed) |
+| Cell area | release 1.2: at most 8,796 um2 | 8,865.5 um2 | 8,868.98 um2 | 8,638.94 um2 |
+| Leakage at SS of the cells, own report (`make rec-power`) | release 1.2: 40% below release 1.1 | 0.801 mW (1.832 with the SRAMs) | 0.800 mW (1.831 with the SRAMs) | 0.477 mW, 40.4% lower (1.508 with the SRAMs, 17.6% lower) |
+| Power at TT under the workload (sign-off) | release 1.2: below release 1.1 | 40.23 mW | 40.23 mW | 40.08 mW |
 
 ## Status
 
@@ -61,11 +70,15 @@ Release 1.0 is **signed off**: the release run 2026-12-20T13:39 gave
 SIGNOFF PASS with the release bars, and it rebuilds to the byte from the
 current sources (`make all`). Release 1.1 is **signed off**: run 2026-12-20T19:01
 gave SIGNOFF PASS with the release bars on the ECO's configuration
-(`signoff/ild_eco.toml`), with nothing open. The RTL of release 1.0 is frozen
+(`signoff/ild_eco.toml`), with nothing open, and it rebuilds to the byte
+(`make eco`). Release 1.2 is **signed off**: run 2026-12-21T00:58 gave SIGNOFF PASS with the release bars on the recovery's configuration (`signoff/ild_rec.toml`), with nothing open. The RTL of release 1.0 is frozen
 (specification, Section 17.1); release 1.1's change stands only in the
-patch `eco/ild_1.1.patch`, which `make eco` applies to a copy.
-`signoff/pending` is absent, since nothing is open. The block is flat, with
-no hardened partition, so flat timing across a hierarchy does not apply.
+patch `eco/ild_1.1.patch`, which `make eco` applies to a copy, and release
+1.2 changes only cells and wires. The testbench is locked with the RTL, so
+open items stand in `tb/pending` (a row narrower than the locked `*`), and
+`signoff/pending` must not exist beside it; `tb/pending` is absent, since
+nothing is open. The block is flat, with no hardened partition, so flat
+timing across a hierarchy does not apply.
 
 Known weaknesses, none of which fails a check:
 
@@ -85,6 +98,16 @@ Known weaknesses, none of which fails a check:
 - The ECO's repair step sizes only the new gates, and only for setup; it
   found nothing to repair here. Buffering was not needed and is not
   scripted.
+- Release 1.2's swaps spent setup slack where the layout tool's timer read
+  more than sign-off's: setup at SS fell from 19.3 to 17.3 ps, and
+  the restart_addr outputs' slack from about 110 to about 32 ps in the
+  flow's path report, inside their budget. The timing views' input hold
+  arcs grew by up to 29 ps at FF where hold buffers behind inputs were
+  removed (integration notes, Section 12).
+- Release 1.2's leakage target holds on the cells (40.4% lower at SS); with
+  the SRAMs' estimated 1.03 mW, which the recovery cannot change, the
+  design's leakage at SS is 17.6% lower. Its repair step only checks the
+  routed recovery against its margins; nothing needed repair.
 
 ## Releases
 
@@ -92,12 +115,15 @@ Known weaknesses, none of which fails a check:
 |---|---|---|---|---|
 | 1.0 | commit e5d46c8, with the documents of commit 3e3f259 | 2026-12-20T13:39 (`--release`) on the clean rebuild of run 2026-12-20T12:52 | SIGNOFF PASS | nothing in `signoff/pending`; the known weaknesses above |
 | 1.1 | commit f649dd9 (ECO on release 1.0's layout) | run 2026-12-20T19:01 (`--release`, `signoff/ild_eco.toml`) on the clean rebuild of run 2026-12-20T18:28 | SIGNOFF PASS | nothing in `signoff/pending`; the known weaknesses above |
+| 1.2 | commit 752ad16 (recovery on release 1.1's layout) | run 2026-12-21T00:58 (`--release`, `signoff/ild_rec.toml`) on the build of run 2026-12-21T00:47 | SIGNOFF PASS | nothing in `tb/pending`; the known weaknesses above |
 
-A clean checkout of commit f649dd9 rebuilds release 1.0's layout to the
-byte and release 1.1's on it (records `runs/2026-12-20-release-1.0.rst`,
-`runs/2026-12-20-release-1.1.rst`), and the integration notes
-(`doc/integration.rst`) list the hand-off views and what release 1.1
-changes in them.
+A clean checkout of commit cf0d254 rebuilt release 1.0's layout to the
+byte and release 1.1's on it, and release 1.2's recovery was redone in that
+build at commit 752ad16 from its resize step (records
+`runs/2026-12-20-release-1.0.rst`, `runs/2026-12-20-release-1.1.rst`,
+`runs/2026-12-21-release-1.2.rst`), and the integration notes
+(`doc/integration.rst`) list the hand-off views and what releases 1.1 and
+1.2 change in them.
 
 ## Tools
 
@@ -118,9 +144,11 @@ routed-design checks and the scan runs):
     $ make ci
 
 `make signoff` rebuilds every result from a clean checkout, from synthesis to
-the GDS and the hand-off views of release 1.0 and then release 1.1's ECO on
-that layout, runs the project's own checks on both layouts and then a whole
-run of the sign-off command on each configuration (about two hours).
+the GDS and the hand-off views of release 1.0, then release 1.1's ECO on
+that layout and release 1.2's recovery on release 1.1's, runs the
+project's own checks on the three layouts, and then a whole run of the
+sign-off command on each configuration, the three side by side (about
+two and a half hours).
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves
 the figures.
 
@@ -131,6 +159,19 @@ netlist, adds the gates to the routed database, routes and repairs the
 touched nets, and writes the same outputs and views as the base flow.
 `make eco-equivalence`, `eco-check-routed`, `eco-check-fails`,
 `eco-scan-checks` and `eco-paths` check it.
+
+`make rec` builds release 1.2 in `build/rec` from release 1.1's routed
+database: it extracts and times each step one corner and one mode a session,
+as sign-off does, removes the delay buffers that the hold repairs left room
+for, swaps cells to a higher threshold voltage or a smaller drive in place,
+routes the touched nets and writes the same outputs and views as the base
+flow. `make rec-count` (the delay buffers of releases 1.1 and 1.2, counted
+by structure), `rec-count-fails`, `rec-equivalence`, `rec-check-routed`,
+`rec-scan-checks`, `rec-paths` and `rec-picture` check and draw it.
+`make power`, `eco-power` and `rec-power` (`POWER_CORNER=SS`, `TT` or `FF`)
+write the project's own power report of each release under the workload's
+activity, and `make power-fails` shows the activity step failing on a dump
+without the design.
 
 Other targets: `make all` (GDS in `build/ild/final.gds`, the final netlist,
 DEF and SPEF, and in `build/ild/views/` the LEF, the constraints of both
@@ -149,11 +190,12 @@ inputs changes. The whole flow takes about four minutes at 8 threads.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file (top `ild`) |
-| `tb/`, `model/`, `tests/` | self-checking testbench, reference model, test inputs |
+| `tb/`, `model/`, `tests/` | self-checking testbench (locked, with its list of open items `tb/pending`), reference model, test inputs |
 | `constraints/` | SDC for the modes func and shift, and the layout flow |
 | `flow/`, `scripts/` | layout scripts, one per stage, and the project's own checks |
 | `eco/` | release 1.1: source patch and the ECO's scripts |
+| `recovery/` | release 1.2: the power and area recovery's scripts |
 | `tools/` | tool-specific scripts and command lines |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of the three releases, locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
