@@ -10,7 +10,8 @@ THREADS      ?= 8
 BUILD        ?= build/ild
 RULES        := build/rules
 SDC          := constraints/ild.sdc
-RTL          := $(sort $(wildcard rtl/*.sv))
+RTL_DIR      ?= rtl
+RTL          := $(sort $(wildcard $(RTL_DIR)/*.sv))
 LEF_FILES    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
                 $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
@@ -29,6 +30,18 @@ export TOOLS_DIR     := $(abspath tools)
 export SDC_FILE      := $(abspath $(SDC))
 export SIGNAL_LAYERS := M2-M7
 
+# A speed grade's settings (see its section below): clk's functional period
+# in ps for the constraints, and a fixed die for the floorplan. Unset, the
+# constraints keep 1,250 ps and the outline follows the synthesized area.
+ILD_CLK_PERIOD ?=
+ILD_DIE_SIZE   ?=
+ifneq ($(ILD_CLK_PERIOD),)
+export ILD_CLK_PERIOD
+endif
+ifneq ($(ILD_DIE_SIZE),)
+export ILD_DIE_SIZE
+endif
+
 .PHONY: all synth rules floorplan pdn scan_swap place scan_stitch legalize timing netlist \
         cts grt drt eco finish gds views \
         restart check check-fails equivalence early paths ci-flow clean-flow FORCE
@@ -41,31 +54,39 @@ all: gds views netlist
 # Stage inputs
 # =============================================================================
 
+# The constraints' inputs: the file and the settings that it reads. The
+# settings file is rewritten only when a setting changes.
+SDC_IN := $(SDC) $(BUILD)/settings.txt
+$(BUILD)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@printf 'ILD_CLK_PERIOD=%s\nILD_DIE_SIZE=%s\n' '$(ILD_CLK_PERIOD)' '$(ILD_DIE_SIZE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # A stage is redone when the contents of its inputs change: each stage's
 # stamp holds their sums and is rewritten only when a sum differs.
-synth_inputs       := tools/synth.tcl $(SDC) $(RTL)
+synth_inputs       := tools/synth.tcl $(SDC_IN) $(RTL)
 rules_inputs       := flow/derive_rules.tcl $(LEF_FILES) $(PLATFORM_DIR)/openRoad/make_tracks.tcl
-floorplan_inputs   := flow/floorplan.tcl flow/libraries.tcl $(SDC) $(BUILD)/synth.v $(RULES)/tracks.tcl \
+floorplan_inputs   := flow/floorplan.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/synth.v $(RULES)/tracks.tcl \
                       $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 pdn_inputs         := flow/pdn.tcl flow/libraries.tcl $(BUILD)/floorplan.odb $(RULES)/tracks.tcl
 scan_swap_inputs   := flow/scan_swap.tcl flow/libraries.tcl $(BUILD)/pdn.odb
-place_inputs       := flow/place.tcl flow/libraries.tcl $(SDC) $(BUILD)/scan_swap.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
+place_inputs       := flow/place.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/scan_swap.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
 scan_stitch_inputs := flow/scan_stitch.tcl flow/libraries.tcl $(BUILD)/place.odb
-legalize_inputs    := flow/legalize.tcl flow/libraries.tcl $(SDC) $(BUILD)/scan_stitch.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
-timing_inputs      := flow/timing.tcl flow/libraries.tcl $(SDC) $(BUILD)/legalize.odb $(RULES)/layers.tcl
-cts_inputs         := flow/cts.tcl tools/layout/cts.tcl flow/corners.tcl $(SDC) $(BUILD)/legalize.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
-grt_inputs         := flow/grt.tcl flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(BUILD)/cts.odb \
+legalize_inputs    := flow/legalize.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/scan_stitch.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
+timing_inputs      := flow/timing.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/legalize.odb $(RULES)/layers.tcl
+cts_inputs         := flow/cts.tcl tools/layout/cts.tcl flow/corners.tcl $(SDC_IN) $(BUILD)/legalize.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
+grt_inputs         := flow/grt.tcl flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC_IN) $(BUILD)/cts.odb \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
 drt_inputs         := flow/drt.tcl tools/layout/drt.tcl tools/layout/extraction.tcl \
-                      flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(BUILD)/grt.odb \
+                      flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC_IN) $(BUILD)/grt.odb \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
 eco_inputs         := flow/eco.tcl tools/layout/eco.tcl tools/layout/extraction.tcl \
-                      flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(BUILD)/drt.odb \
+                      flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC_IN) $(BUILD)/drt.odb \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
-finish_inputs      := flow/finish.tcl tools/layout/finish.tcl flow/corners.tcl $(SDC) $(BUILD)/eco.odb $(RULES)/layers.tcl
+finish_inputs      := flow/finish.tcl tools/layout/finish.tcl flow/corners.tcl $(SDC_IN) $(BUILD)/eco.odb $(RULES)/layers.tcl
 netlist_inputs     := flow/netlist.tcl flow/libraries.tcl $(BUILD)/final.odb
 gds_inputs         := scripts/gds_merge.py $(BUILD)/final.def
-views_inputs       := flow/views.tcl flow/libraries.tcl $(SDC) $(BUILD)/final.odb $(BUILD)/final.spef \
+views_inputs       := flow/views.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/final.odb $(BUILD)/final.spef \
                       $(RULES)/tracks.tcl
 
 # Static pattern rules: an implicit rule may serve only once in a chain, and
@@ -196,8 +217,9 @@ equivalence: $(BUILD)/final.v $(BUILD)/synth.v
 	$(call job,$(BUILD)/equivalence,$(LIB_FILES))
 	$(call equivalence,$(BUILD)/equivalence)
 
+EARLY_CONFIG ?= signoff/ild.toml
 early: $(BUILD)/legalize.odb
-	signoff run signoff/ild.toml --early $(BUILD)/legalize.def
+	signoff run $(EARLY_CONFIG) --early $(BUILD)/legalize.def
 
 # Worst setup paths at SS by group, from the routed design's parasitics
 paths: $(BUILD)/final.odb $(BUILD)/final.spef
@@ -236,7 +258,8 @@ check-abstract: $(BUILD)/final.def $(BUILD)/views/ild_ss.lib $(RULES)/tracks.tcl
 # Every hand-off view against the routed layout and the final netlist
 VIEW_FILES = --def $(BUILD)/final.def --lef $(BUILD)/views/ild.lef --netlist $(BUILD)/final.v \
   --liberty $(foreach corner,ss tt ff,$(BUILD)/views/ild_$(corner).lib) \
-  --sdc-func $(BUILD)/views/ild_func.sdc --sdc-shift $(BUILD)/views/ild_shift.sdc
+  --sdc-func $(BUILD)/views/ild_func.sdc --sdc-shift $(BUILD)/views/ild_shift.sdc \
+  $(if $(ILD_CLK_PERIOD),--clk-period $(ILD_CLK_PERIOD))
 check-views: views $(BUILD)/final.v
 	python3 scripts/check_views.py $(VIEW_FILES) --chains $(BUILD)/views/scan_chains.txt \
 	  > $(BUILD)/check_views.log 2>&1 || { cat $(BUILD)/check_views.log; exit 1; }
@@ -857,3 +880,47 @@ rec-picture: $(REC_BUILD)/final.def
 	cat $(REC_BUILD)/units.txt
 
 .PHONY: rec rec-estimate rec-count rec-count-fails rec-equivalence rec-check-routed rec-scan-checks rec-paths rec-picture
+
+# =============================================================================
+# Release 2.0: the 900 MHz speed grade
+# =============================================================================
+
+# A new implementation from RTL in release 1.2's outline and pins: release
+# 1.1's patched sources with the grade's patch on top, built by the base
+# flow's stages in GRADE_BUILD with clk at GRADE_PERIOD ps and the die fixed
+# at release 1.2's. make grade-STAGE runs the base flow's target STAGE there
+# (grade-legalize, grade-timing, grade-all, grade-check-routed and so on).
+GRADE_BUILD    := build/g900
+GRADE_DIR      := $(abspath $(GRADE_BUILD))
+GRADE_SOURCES  := $(GRADE_BUILD)/src
+GRADE_PATCH    ?= grade/ild_900.patch
+GRADE_PERIOD   := 1111
+GRADE_DIE      := 197.424 134.730
+GRADE_SIGNOFF_CONFIG := signoff/ild_900.toml
+
+grade_sources_inputs := $(GRADE_PATCH) grade/design_json.py eco/design_json.py $(ECO_BUILD)/sources.done
+
+$(GRADE_BUILD)/sources.stamp: $(GRADE_BUILD)/%.stamp: $$(grade_$$*_inputs) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(grade_$*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Release 1.1's patched copy, the grade's patch on it, and the design
+# description with clk at the grade's period
+$(GRADE_BUILD)/sources.done: $(GRADE_BUILD)/sources.stamp
+	rm -rf $(GRADE_SOURCES) && mkdir -p $(GRADE_SOURCES)
+	cp -r $(ECO_SOURCES)/. $(GRADE_SOURCES)/
+	if [ -s $(GRADE_PATCH) ]; then patch -p1 -s -d $(GRADE_SOURCES) < $(GRADE_PATCH); fi
+	python3 eco/design_json.py $(GRADE_SOURCES)/design.json $(GRADE_SOURCES) $(GRADE_BUILD)/design.copy.json
+	python3 grade/design_json.py $(GRADE_BUILD)/design.copy.json $(GRADE_PERIOD) $(GRADE_BUILD)/design.json
+	cd $(GRADE_SOURCES) && find . -type f | sort | xargs sha256sum > $(GRADE_DIR)/sources.done
+
+grade-sources: $(GRADE_BUILD)/sources.done
+
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_SOURCES)/rtl ILD_CLK_PERIOD=$(GRADE_PERIOD) \
+             ILD_DIE_SIZE="$(GRADE_DIE)" EARLY_CONFIG=$(GRADE_SIGNOFF_CONFIG)
+
+grade-%: $(GRADE_BUILD)/sources.done
+	$(GRADE_MAKE) $*
+
+.PHONY: grade-sources

@@ -15,7 +15,18 @@ if {$mode ni {func shift layout}} {
 # Clocks
 # =============================================================================
 
-set core_period 1250
+# clk's functional period comes from ILD_CLK_PERIOD (ps), 1,250 by default;
+# a faster speed grade sets it in its func mode. Nothing else follows it:
+# the port budgets, the scan ports' budgets and the crossings' bounds keep
+# their figures.
+set func_period 1250
+if {[info exists ::env(ILD_CLK_PERIOD)]} {
+  set func_period $::env(ILD_CLK_PERIOD)
+}
+if {![string is double -strict $func_period] || $func_period <= 0} {
+  error "ild.sdc: ILD_CLK_PERIOD must be a period in ps, not '$func_period'"
+}
+set core_period $func_period
 if {$mode eq "shift"} {
   set core_period 5000
 }
@@ -101,10 +112,12 @@ set_input_delay  {*}$ring_edge -min 0    [get_ports ring_in_*]
 set_output_delay {*}$ring_edge -max 2000 [get_ports ring_out_*]
 set_output_delay {*}$ring_edge -min 0    [get_ports ring_out_*]
 
-# South: scan chains, 40% of the chain clock's period
+# South: scan chains, 40% of the chain clock's period at 800 MHz and in
+# shift mode: 500 ps on clk in func mode whatever clk's period, 2,000 ps at
+# the 5 ns shift clock
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set core_scan_budget [expr {0.4 * $core_period}]
+set core_scan_budget [expr {$mode eq "shift" ? 0.4 * 5000 : 0.4 * 1250}]
 set ring_scan_budget [expr {0.4 * $ring_period}]
 
 set_input_delay  {*}$core_edge -max $core_scan_budget $core_scan_in

@@ -78,6 +78,21 @@ set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
 # rows (0.27 um) and of the M4 tracks (0.048 um) that the SRAM pins sit on.
 set grid_step 2.16
 set margin    [expr {2 * $grid_step}]
+
+# A speed grade that takes an earlier release's place gives that release's
+# die as ILD_DIE_SIZE ("width height" in um); the core is the die less the
+# margin on each side, and the utilization then follows the synthesized
+# area. Without it the outline follows the area, as above.
+if {[info exists ::env(ILD_DIE_SIZE)] && $::env(ILD_DIE_SIZE) ne ""} {
+  lassign $::env(ILD_DIE_SIZE) die_width die_height
+  set core_width  [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  foreach {figure step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($figure / $step - round($figure / $step)) > 1e-6} {
+      error "floorplan: ILD_DIE_SIZE gives a core of $core_width x $core_height um, off the $site_width x $row_height um site grid"
+    }
+  }
+}
 set core_lx   $margin
 set core_ly   $margin
 set core_ux   [expr {$margin + $core_width}]

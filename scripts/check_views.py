@@ -122,6 +122,8 @@ def main():
     parser.add_argument("--sdc-func", required=True)
     parser.add_argument("--sdc-shift", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--clk-period", type=float, default=1250.0,
+                        help="clk's functional period in ps that the func constraints must give")
     arguments = parser.parse_args()
 
     die, layout = def_pins(read(arguments.layout))
@@ -176,7 +178,7 @@ def main():
                      arcs["slews"][0], arcs["slews"][-1]))
 
     # Constraints of both modes
-    for mode, path, clk_period, case in (("func", arguments.sdc_func, 1250, "0"),
+    for mode, path, clk_period, case in (("func", arguments.sdc_func, arguments.clk_period, "0"),
                                         ("shift", arguments.sdc_shift, 5000, "1")):
         text = read(path)
         clocks = dict((name, float(period)) for name, period in
