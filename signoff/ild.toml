@@ -10,3 +10,17 @@ patience = 3
 synth = "build/ild/synth.v"
 def = "build/ild/final.def"
 gds = "build/ild/final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ild.sdc"]
+vars = { ILD_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ild.sdc"]
+vars = { ILD_MODE = "shift" }

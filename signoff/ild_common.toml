@@ -1,5 +1,7 @@
 # =============================================================================
-# ild_common.toml : sign-off settings shared by both releases
+# ild_common.toml : sign-off settings shared by every release
+# (the modes stand in each configuration, since an included file can't be
+# overridden and a speed grade sets its own clk period in func mode)
 # =============================================================================
 
 # =============================================================================
@@ -11,20 +13,6 @@
 [[macro]]
 name = "fakeram7_256x34"
 model = ["tb/fakeram7_256x34.sv"]
-
-# =============================================================================
-# Modes
-# =============================================================================
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ild.sdc"]
-vars = { ILD_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ild.sdc"]
-vars = { ILD_MODE = "shift" }
 
 # =============================================================================
 # Scan

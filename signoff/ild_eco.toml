@@ -13,6 +13,20 @@ def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
 # =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ild.sdc"]
+vars = { ILD_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ild.sdc"]
+vars = { ILD_MODE = "shift" }
+
+# =============================================================================
 # Frozen layout
 # =============================================================================
 
