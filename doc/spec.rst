@@ -1953,7 +1953,132 @@ warning, so the flow's own FF hold figures time those cells by their
 positive- and negative-unate arcs only. The sign-off command and the FF
 timing view load the FF Liberty alone, so their figures include every group.
 
-18. References
+18. Speed grade 2.0
+===================
+
+18.1 Targets
+------------
+
+Release 2.0 is a second speed grade of the block, with clk at 900 MHz: a
+period of 1.111 ns at SS (0.63 V, 100 C) in func mode. It is a new
+implementation from RTL with release 1.1's function, in release 1.2's outline
+and with its pins, so that it takes release 1.2's place in the core. Every
+other target of this specification holds in the same absolute figures: 38 ps
+of setup and 8 ps of hold uncertainty, 5% OCV, the port budgets of Section
+15.4, ring_clk and scan shift at 200 MHz, the clock tree's skew and insertion
+delay of Section 13.1, at most 32% SLVT cells, the IR-drop budget of Section
+14.2 and the manufacturability rules of Section 13.2. The port budgets are
+absolute, so they leave less of the shorter period inside the block. The
+latency stays 8 cycles, the head update one cycle and the throughput 32 bytes
+and 4 instructions a cycle (28.8 GB/s at 900 MHz).
+
+The outline is release 1.2's (Section 17.1), taken by the floorplan as fixed
+figures. The starting utilization stays within 46 +/- 0.5% of the 23,803.8
+um2 core, so the grade's scan-sized cell area at the floorplan must lie
+between 7,830 and 8,068 um2 beside the SRAMs' 3,000.5 um2.
+
+18.2 Head loop at 1.111 ns
+--------------------------
+
+The trial of release 1.1's RTL at 1.111 ns (``runs/2026-12-21-grade-trial.rst``)
+measured the head loop at placement, with ideal clocks, as the table below
+gives. Its end is the one-hot select of Section 5.3: once the issue count is
+known, it is spread over the 64 positions of each of the four end vectors,
+ORed with the skip target into the consumed one-hot, and only then does the
+64-way AND-OR pick the next head, the bytes left and the room bit. That tail
+took 390 ps after the prefix count.
+
+The grade therefore selects per group size instead of per position. For each
+k from 1 to 4, the next head, the bytes left with and without a refill, the
+room bit and the emptied bit after a group of k instructions are picked from
+the tables of Section 5.3 by the k-th end's one-hot, and the same values after
+a skip are picked by the skip target. These ten 64-way selects depend only on
+the ends, the present mask and the start bytes, so they run beside the usable
+test. The issue decision then drives a select of five candidates, or the old
+values when nothing is consumed, and consume is the OR of the first issue and
+the skip. No register and no cycle of behaviour changes, so the grade's RTL
+is release 1.1's function with a shorter loop end.
+
+.. table:: Head loop at SS, release 1.1's RTL at 1.111 ns and the grade's budget
+
+   ============================================= =========== ===========
+   Step                                          Trial (ps)  Grade (ps)
+   ============================================= =========== ===========
+   head register, clock to output                57          57
+   head decode, rotation and masking             330         330
+   prefix count to four                          378         378
+   usable test and issue decision                152         130
+   selection of the next head                    238         80
+   setup and uncertainty                         70          70
+   total                                         1,225       1,045
+   slack at 1.111 ns, ideal clocks               -113        66
+   ============================================= =========== ===========
+
+The 66 ps left must hold the clock tree's skew between the head register
+and the window's segment registers, which start the loop too, and the
+wires that placement adds after the estimate. Section 5.4's budget of
+1,099 ps is 126 ps under the trial's 1,225 ps, and 140 ps under the 1,238.7 ps
+that sign-off measured for release 1.0 at 1.25 ns, because it left out the
+spread of the end vectors over the issue count.
+
+18.3 Refill accept and the segments' clock gates
+------------------------------------------------
+
+The refill accept is the room bit of the selected candidate, ANDed with the
+block's availability and the kill. It enables the two segments' clock gates
+(Section 4.2). Each gate samples its enable at its own clock pin, which the
+tree reaches before the registers, while the enable starts at the segment
+registers behind the gate, which the gated branch reaches after them. Moving
+a gate later in the tree gives its enable that time and takes the same from
+every loop path that starts at the segment registers. The table below
+budgets both classes at SS with the trial's tree at global routing, which
+placed each gate on the first leaf buffer. Arrival and required times count
+from the clock edge at the port.
+
+.. table:: Enable and segment-register paths at SS, 1.111 ns
+
+   ============================================ ========= ========= ========= =========
+   Line                                         Enable,   Loop,     Enable,   Loop,
+                                                trial     trial     grade     grade
+   ============================================ ========= ========= ========= =========
+   gate clock pin arrival                       54        54        54        54
+   gate clock pin to gated clock                28        28        28        28
+   gated branch latency                         101       101       101       101
+   segment register clock to output             59        59        59        59
+   logic to the gate enable or head register    914       1,034     734       854
+   data arrival                                 1,157     1,277     977       1,097
+   capture clock arrival                        54        154       54        154
+   period less uncertainty, with reconvergence  1,082     1,082     1,082     1,082
+   setup time                                   40        21        40        21
+   required                                     1,096     1,215     1,096     1,215
+   slack                                        -61       -62       119       118
+   ============================================ ========= ========= ========= =========
+
+The loop columns are the paths from the segment registers to the head
+register, whose clock arrives at 154 ps.
+
+With the grade's loop end both classes gain the 180 ps of Section 18.2, so
+the gate stays where the tree builder puts it. A gate placed d ps later gains
+d on its enable and loses d on the loop paths from its segment registers,
+whose slack at 1.111 ns then limits d. Every position tried is recorded with
+both classes' slack.
+
+18.4 Other paths at 1.111 ns
+----------------------------
+
+The rewrite queue of the serial path (Section 8.5) takes an entry either for
+the block left on a skip or for the block that an issued serial instruction
+ends. The grade builds both entries from registers, the block table's set,
+half, way and marks of the accumulated and of the decoded block, and the
+late skip and issue only choose between them and enable the write. The
+credit counter (Section 9) adds the refunds of the slot checkers, whose
+unused-credit term comes late through slot 1's decode, and the first issue.
+The grade forms the count for each value of these two late terms from the
+early terms and selects with them last. The restart outputs, the
+restart_valid compare and the credit backlog had more than 35 ps of slack at
+global routing in the trial and are left as they are.
+
+19. References
 ==============
 
 The following documents are cited by title and section.

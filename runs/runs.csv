@@ -27,3 +27,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,cell_um2,slvt_pct,reco
 2026-12-20T23:50,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.1 layout rebuilt from cf0d254; DEF equal),19.3,0,15.6,0,0,23804,8869,12.9,runs/2026-12-21-release-1.2.rst
 2026-12-21T00:47,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.2 recovery on the release 1.1 layout),17.3,0,2.0,0,0,23804,8639,6.5,runs/2026-12-21-release-1.2.rst
 2026-12-21T00:58,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off --release (release 1.2; layout of run 00:47),17.3,0,2.0,0,0,23804,8639,6.5,runs/2026-12-21-release-1.2.rst
+2026-12-21T02:40,2026-12-20T05:33 with eco/ild_1.1.patch at 1.111 ns,legalize (grade trial),-113.3,-33626,not timed,not routed,not routed,23804,7698,11.3,runs/2026-12-21-grade-trial.rst
+2026-12-21T02:40,2026-12-20T05:33 with eco/ild_1.1.patch at 1.111 ns,grt (grade trial),-74.7,-28170,4.2,1,not routed,23804,7698,11.3,runs/2026-12-21-grade-trial.rst
