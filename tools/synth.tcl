@@ -63,7 +63,13 @@ read_sdc -read_dir /opt/signoff [file dirname [info script]]/../constraints/ild.
 # Build and write
 # =============================================================================
 
-synthesize -effort high -stages $out_dir/synth_stages
+# ILD_SYNTH_TRIES builds so many times from other seeds and keeps the best
+# by the estimate; a speed grade sets it, and without it there is one build
+set tries {}
+if {[info exists ::env(ILD_SYNTH_TRIES)] && $::env(ILD_SYNTH_TRIES) ne ""} {
+  set tries [list -tries $::env(ILD_SYNTH_TRIES)]
+}
+synthesize -effort high {*}$tries -stages $out_dir/synth_stages
 report_results
 report_results                    > $out_dir/synth_results.txt
 report_cell_usage                 > $out_dir/synth_cells.txt
