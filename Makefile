@@ -31,20 +31,25 @@ export SDC_FILE      := $(abspath $(SDC))
 export SIGNAL_LAYERS := M2-M7
 
 # A speed grade's settings (see its section below): clk's functional period
-# in ps for the constraints, and a fixed die for the floorplan. Unset, the
-# constraints keep 1,250 ps and the outline follows the synthesized area.
+# in ps for the constraints, a fixed die for the floorplan, and the number
+# of synthesis builds to choose from. Unset, the constraints keep 1,250 ps,
+# the outline follows the synthesized area and synthesis builds once.
 ILD_CLK_PERIOD ?=
 ILD_DIE_SIZE   ?=
+ILD_SYNTH_TRIES  ?=
 ifneq ($(ILD_CLK_PERIOD),)
 export ILD_CLK_PERIOD
 endif
 ifneq ($(ILD_DIE_SIZE),)
 export ILD_DIE_SIZE
 endif
+ifneq ($(ILD_SYNTH_TRIES),)
+export ILD_SYNTH_TRIES
+endif
 
 .PHONY: all synth rules floorplan pdn scan_swap place scan_stitch legalize timing netlist \
         cts grt drt eco finish gds views \
-        restart check check-fails equivalence early paths ci-flow clean-flow FORCE
+        restart check check-fails equivalence equivalence-placed early paths ci-flow clean-flow FORCE
 .SECONDEXPANSION:
 .SECONDARY:
 
@@ -59,7 +64,8 @@ all: gds views netlist
 SDC_IN := $(SDC) $(BUILD)/settings.txt
 $(BUILD)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@printf 'ILD_CLK_PERIOD=%s\nILD_DIE_SIZE=%s\n' '$(ILD_CLK_PERIOD)' '$(ILD_DIE_SIZE)' > $@.new
+	@printf 'ILD_CLK_PERIOD=%s\nILD_DIE_SIZE=%s\nILD_SYNTH_TRIES=%s\n' \
+	  '$(ILD_CLK_PERIOD)' '$(ILD_DIE_SIZE)' '$(ILD_SYNTH_TRIES)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A stage is redone when the contents of its inputs change: each stage's
@@ -216,6 +222,20 @@ equivalence: $(BUILD)/final.v $(BUILD)/synth.v
 	cp -r $(BUILD)/synth_stages $(BUILD)/equivalence/in/stages
 	$(call job,$(BUILD)/equivalence,$(LIB_FILES))
 	$(call equivalence,$(BUILD)/equivalence)
+
+# The placed netlist against the RTL, as CI runs it. EQUIVALENCE_RTL may
+# name other RTL to compare with, in EQUIVALENCE_JOB.
+EQUIVALENCE_RTL ?= $(wildcard $(BUILD)/rtl/*.sv)
+EQUIVALENCE_JOB ?= $(BUILD)/equivalence_placed
+$(BUILD)/legalize_equivalence_netlist.v: $(BUILD)/legalize.odb flow/netlist.tcl flow/libraries.tcl
+	NETLIST_STAGE=legalize $(call layout,flow/netlist.tcl,$(BUILD)/netlist_legalize.log)
+equivalence-placed: $(BUILD)/legalize_equivalence_netlist.v $(BUILD)/synth.v
+	rm -rf $(EQUIVALENCE_JOB) && mkdir -p $(EQUIVALENCE_JOB)/in
+	$(call reference,$(EQUIVALENCE_JOB)/in/ref.v,$(EQUIVALENCE_RTL),$(LIB_FILES))
+	cp $(BUILD)/legalize_equivalence_netlist.v $(EQUIVALENCE_JOB)/in/netlist.v
+	cp -r $(BUILD)/synth_stages $(EQUIVALENCE_JOB)/in/stages
+	$(call job,$(EQUIVALENCE_JOB),$(LIB_FILES))
+	$(call equivalence,$(EQUIVALENCE_JOB))
 
 EARLY_CONFIG ?= signoff/ild.toml
 early: $(BUILD)/legalize.odb
@@ -890,7 +910,7 @@ rec-picture: $(REC_BUILD)/final.def
 # flow's stages in GRADE_BUILD with clk at GRADE_PERIOD ps and the die fixed
 # at release 1.2's. make grade-STAGE runs the base flow's target STAGE there
 # (grade-legalize, grade-timing, grade-all, grade-check-routed and so on).
-GRADE_BUILD    := build/g900
+GRADE_BUILD    ?= build/g900
 GRADE_DIR      := $(abspath $(GRADE_BUILD))
 GRADE_SOURCES  := $(GRADE_BUILD)/src
 GRADE_PATCH    ?= grade/ild_900.patch
@@ -917,10 +937,18 @@ $(GRADE_BUILD)/sources.done: $(GRADE_BUILD)/sources.stamp
 
 grade-sources: $(GRADE_BUILD)/sources.done
 
+GRADE_SYNTH_TRIES  ?=
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_SOURCES)/rtl ILD_CLK_PERIOD=$(GRADE_PERIOD) \
-             ILD_DIE_SIZE="$(GRADE_DIE)" EARLY_CONFIG=$(GRADE_SIGNOFF_CONFIG)
+             ILD_DIE_SIZE="$(GRADE_DIE)" ILD_SYNTH_TRIES=$(GRADE_SYNTH_TRIES) \
+             EARLY_CONFIG=$(GRADE_SIGNOFF_CONFIG)
 
 grade-%: $(GRADE_BUILD)/sources.done
 	$(GRADE_MAKE) $*
 
-.PHONY: grade-sources
+# The grade's placed netlist against release 1.1's RTL: the grade changes
+# the logic's structure, not its function
+grade-function: $(GRADE_BUILD)/sources.done $(ECO_BUILD)/sources.done
+	$(GRADE_MAKE) equivalence-placed EQUIVALENCE_RTL="$$(ls $(ECO_SOURCES)/rtl/*.sv | sort | tr '\n' ' ')" \
+	  EQUIVALENCE_JOB=$(GRADE_BUILD)/equivalence_function
+
+.PHONY: grade-sources grade-function

@@ -4,7 +4,14 @@
 
 set build_dir $::env(BUILD_DIR)
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $build_dir/final.odb
+
+# NETLIST_STAGE names another stage's database, whose netlist is written for
+# the equivalence check alone
+set stage final
+if {[info exists ::env(NETLIST_STAGE)]} {
+  set stage $::env(NETLIST_STAGE)
+}
+read_db $build_dir/$stage.odb
 
 set block [ord::get_db_block]
 set physical {}
@@ -14,7 +21,9 @@ foreach inst [$block getInsts] {
   }
 }
 set physical [lsort -unique $physical]
-write_verilog -remove_cells $physical $build_dir/final.v
+if {$stage eq "final"} {
+  write_verilog -remove_cells $physical $build_dir/final.v
+}
 
 # The RTL ties the scan outputs low, so the check compares the layout with
 # them removed, as it compares the functional mode alone.
@@ -24,4 +33,8 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells $physical $build_dir/equivalence_netlist.v
+if {$stage eq "final"} {
+  write_verilog -remove_cells $physical $build_dir/equivalence_netlist.v
+} else {
+  write_verilog -remove_cells $physical $build_dir/${stage}_equivalence_netlist.v
+}
