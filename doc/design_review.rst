@@ -36,6 +36,15 @@ The faults REC-1 to REC-5 concern the power and area recovery of release
 1.0 and 1.1 rebuild to the byte. Each was settled before the recovery's
 first run.
 
+The 900 MHz speed grade of release 2.0 was reviewed twice. Its work order
+was reviewed against the constraints, the floorplan, the bench and CI before
+any work, and its faults are SG-1 to SG-8. The grade's head loop, refill
+accept and clock-gate enable design (spec Section 18) was reviewed once
+before its RTL was written, from the requirements, the changed sections and
+the trial's failing paths, with concrete cases of the selection against
+Section 5.3, of the rewrite queue against Section 8.5 and of the budget
+tables against the trial. Its faults are GR-1 to GR-11.
+
 The findings, their fixes and the test or run that covers each are listed in
 the next table. Bench runs are named by their plusargs, and layout runs by
 their records in ``runs/``. A check that has not been run yet is marked
@@ -355,6 +364,173 @@ open.
        configuration (``make ci-rec-design``); its bench is release 1.1's,
        which ``ci-eco-bench`` runs.
      - The CI time of a clean clone.
+   * - SG-1
+     - serious
+     - Release 2.0 work. constraints/ild.sdc fixed clk at 1,250 ps and the
+       modes stood in the included common settings, so the grade would be
+       timed at 1.25 ns and its period goal would fail. The design
+       description's 1.25 ns would put the bench and the power check at the
+       wrong period, and a scan budget of 0.4 times the period (444 ps) would
+       fall under the 500 ps asked.
+     - clk's functional period comes from ILD_CLK_PERIOD (1,250 ps by
+       default); the scan budgets are fixed at 500 and 2,000 ps. Each
+       configuration carries its own modes, and the grade's func mode sets
+       1,111 ps. grade/design_json.py gives clk a period and target of 1.111
+       ns in the grade's design description.
+     - The grade's sign-off run and the byte-equal releases 1.0 to 1.2 of the
+       clean make signoff.
+   * - SG-2
+     - serious
+     - Release 2.0 work. The floorplan derives the outline from the
+       synthesized area, and release 1.2's die comes back only within a 6 um2
+       window; 0.5 um2 more adds a site column (26,606 um2), past the die
+       goal and the abstract compare. With the outline pinned, the
+       starting-utilization check passes only for 7,830 to 8,068 um2 of
+       scan-sized cells.
+     - ILD_DIE_SIZE fixes the die at release 1.2's 197.424 x 134.730 um;
+       without it the outline is derived as before. Each attempt records its
+       scan-sized area against the band.
+     - The starting-utilization check and the abstract compare on the grade.
+   * - SG-3
+     - serious
+     - Release 2.0 work. The locked bench is release 1.0's, so on the grade's
+       RTL the decode test's 66 E8 11 22 33 44 gives 4 against 6 and fails;
+       tests in new files add no run, since the twelve runs are taken.
+     - The grade's sources are release 1.1's patched copy with the grade's
+       patch on top, bench, model and templates included; any added test goes
+       into the copied test include inside an existing run.
+     - The grade's bench, coverage and mutants.
+   * - SG-4
+     - serious
+     - Release 2.0 work. serial_end[51] to g_segment[0].u_gate/ENA (-125 ps
+       at 1.111 ns) and g_segment[1].serial to serial_path.queue[3][34] (-128
+       ps) share the gate's clock, so moving the gate 43 ps later leaves the
+       enables at -82 ps and the loop's paths at -171 ps.
+     - Spec Section 18.3 budgets the enables and the segment registers' paths
+       in one table, with the gate's clock arrival and the gated branch's
+       latency as lines of both; the loop end is shortened in the RTL instead
+       of moving the gate.
+     - The one budget table and the attempt records.
+   * - SG-5
+     - serious
+     - Release 2.0 work. The grade's CI without coverage and mutants would
+       pass a change that left 25 of 30 mutants caught, and make ci's jobs
+       one after another would take about 26 minutes.
+     - CI runs the grade's lock, design, bench, coverage and mutants, its
+       flow through placement with the floorplan, scan and equivalence checks
+       and the early run, with make ci's jobs side by side.
+     - The grade's mutants in CI and the clean-clone CI time.
+   * - SG-6
+     - minor
+     - Release 2.0 work. WINDOW_BYTES of 40, which Section 15.1 rules out,
+       was allowed.
+     - The window stays at 64 bytes.
+     - The grade's RTL (the patch leaves WINDOW_BYTES alone).
+   * - SG-7
+     - minor
+     - Release 2.0 work. The restart_valid compare (-22.9 ps at 1.111 ns) and
+       the credit backlog (-24.9 ps) were missing from the known classes.
+     - Both are classes of the trial record.
+     - The trial record, runs/2026-12-21-grade-trial.rst.
+   * - SG-8
+     - minor
+     - Release 2.0 work. Section 5.4's loop budget is 140 ps below the
+       measured loop path.
+     - Spec Section 18.2 measures the loop step by step at 1.111 ns beside
+       Section 5.4's budget.
+     - The trial record and spec Section 18.2.
+   * - GR-1
+     - serious
+     - Grade design. When nothing is consumed the five-way select has no room
+       or emptied bit: after a kill, count 0 and a block waiting, the window
+       never accepts, and a redirected block with its entry at byte 5 into an
+       empty window would leave the head on dead byte 0 and take 9 cycles.
+     - Section 18.2 adds the none case (head and count kept, room = count at
+       most 32, emptied = count equal to 0) and keeps Section 5.3's accept
+       and Section 5.2's entry load after the select.
+     - The equivalence of the grade's placed netlist with release 1.1's RTL
+       (make grade-function) and the grade's bench (+test=restarts +seed=5,
+       +test=workload +seed=1).
+   * - GR-2
+     - serious
+     - Grade design. A serial instruction from byte 28 of block A ending at
+       offset 1 of block B, which is not serial, must queue A's word and B's
+       merged word in one cycle; the text chose one entry.
+     - Section 18.4 builds the first word for the skip and the issue cases
+       and the second, merged word, from registers; the late terms choose the
+       first word and enable both writes.
+     - make grade-function and the grade's bench.
+   * - GR-3
+     - serious
+     - Grade design. The skip candidate picked by the skip target is one byte
+       off: with the next entry byte at 8 the head would move to 9.
+     - The skip candidate is the skip target less one, or the last byte
+       present (Section 18.2's table).
+     - make grade-function and the grade's bench.
+   * - GR-4
+     - serious
+     - Grade design. The enable path branches off before the trial's 238 ps
+       tail, so the grade cannot take the loop's whole gain off it; the
+       table's enable column needed a tail of -40 ps.
+     - The grade's columns of Section 18.3 are measured from the runs, not
+       budgeted; the accept is formed from the candidates' room bits at the
+       select.
+     - The attempt records, runs/2026-12-21-grade-attempts.rst.
+   * - GR-5
+     - serious
+     - Grade design. For an enable that starts at a register behind its own
+       gate, moving the gate later with its branch unchanged delays launch
+       and capture alike: the enable keeps its slack and the loop paths lose
+       the time.
+     - Section 18.3 states the rule by the branch latency and the segment
+       registers' lateness, and the gates stay where the tree builder puts
+       them.
+     - The attempt records.
+   * - GR-6
+     - serious
+     - Grade design. The candidate side was not budgeted: the end vectors'
+       fan-out into the candidates and the count register's path after the
+       select could take the 66 ps left.
+     - Section 18.2's table gives the measured candidate side. The first
+       grade attempt found the count's subtraction after the encode the worst
+       path (-3.2 ps at placement), so the bytes left are picked by one-hot
+       from the tables.
+     - The attempt records.
+   * - GR-7
+     - serious
+     - Grade design. fetch_flush to scan.credits (-37.2 ps at global routing)
+       seemed to stay an early term of the credit count.
+     - fetch_flush reaches the count only through the slot checkers' unused
+       credit, which the grade selects last with the first issue; Section
+       18.4 says so.
+     - The attempt records (credit paths at global routing).
+   * - GR-8
+     - minor
+     - Grade design. Section 18.4 gave the restart outputs more than 35 ps of
+       slack where the trial measured 4.4 ps.
+     - The text quotes 4.4, 41.0 and 35.0 ps, and the three classes are
+       checked at every routed stage.
+     - The attempt records.
+   * - GR-9
+     - minor
+     - Grade design. The marker, the kill term, the per-segment write
+       condition, the credit saturation and the serial decode and table
+       classes were not stated.
+     - Section 18.2 and 18.4 state each.
+     - make grade-function.
+   * - GR-10
+     - minor
+     - Grade design. No area estimate against the band of Section 18.1: 110
+       one-bit 64-way selects could leave it.
+     - Each attempt's scan-sized area at the floorplan is recorded against
+       the band.
+     - The attempt records.
+   * - GR-11
+     - minor
+     - Grade design. The queue entries must keep the block's rewritable flag
+       and the check against a fill in the same cycle.
+     - The entries keep both as Section 8.5 gives them (Section 18.4).
+     - make grade-function.
 
 2. Figures found sound
 ======================

@@ -1985,55 +1985,84 @@ measured the head loop at placement, with ideal clocks, as the table below
 gives. Its end is the one-hot select of Section 5.3: once the issue count is
 known, it is spread over the 64 positions of each of the four end vectors,
 ORed with the skip target into the consumed one-hot, and only then does the
-64-way AND-OR pick the next head, the bytes left and the room bit. That tail
-took 390 ps after the prefix count.
+64-way AND-OR pick the next head, the bytes left and the room bit. The
+largest step, the head decode, rotation and masking, is 180 ps over Section
+5.4's line, and the selection after the issue decision took 390 ps.
 
-The grade therefore selects per group size instead of per position. For each
-k from 1 to 4, the next head, the bytes left with and without a refill, the
-room bit and the emptied bit after a group of k instructions are picked from
-the tables of Section 5.3 by the k-th end's one-hot, and the same values after
-a skip are picked by the skip target. These ten 64-way selects depend only on
-the ends, the present mask and the start bytes, so they run beside the usable
-test. The issue decision then drives a select of five candidates, or the old
-values when nothing is consumed, and consume is the OR of the first issue and
-the skip. No register and no cycle of behaviour changes, so the grade's RTL
-is release 1.1's function with a shorter loop end.
+The grade selects among the candidates that the issue decision can choose,
+instead of among positions. The candidates are listed below. Candidates 1 to
+4 and the skip are found from the end vectors, the present mask and the
+start bytes while the issue is still being decided. Only the selection
+waits for it.
 
-.. table:: Head loop at SS, release 1.1's RTL at 1.111 ns and the grade's budget
+.. table:: Candidates of the next head
+
+   ============ ============================ ==================================== ======================
+   Candidate    Chosen when                  Last byte consumed (one-hot p)       Room and emptied bits
+   ============ ============================ ==================================== ======================
+   group of k   exactly k instructions issue k-th end                             by p, Section 5.3
+   (1 to 4)
+   skip         the scan skips               skip target less one, or the last    by p, Section 5.3
+                                             byte present
+   none         nothing is consumed          .                                    count at most 32,
+                                                                                  count equal to 0
+   ============ ============================ ==================================== ======================
+
+For a consuming candidate with p encoded as a position, the next head is
+head + p + 1 modulo 64. The bytes left with and without a refill, and the
+room and emptied bits, are picked by the one-hot p from Section 5.3's tables
+of the registers, because a subtraction after the encode made the bytes left
+the longest path (Section 18.5). Without a candidate the head and count are
+kept.
+The accept then follows Section 5.3 unchanged: no kill pending, a block
+available, and the count already at most WINDOW_BYTES - 32 or the selected
+room bit set, and a redirected block accepted into an emptied window still
+loads the head at its entry byte and the count at 32 less the entry
+(Section 5.2). consume is the OR of the first issue and the skip. The
+marker never selects a group, because it is raised only when no end can
+issue. No register and no cycle of behaviour changes, which the equivalence
+check of the grade's RTL against release 1.1's shows (Section 18.5).
+
+.. table:: Head loop at SS, release 1.1's RTL and the grade's at placement, 1.111 ns
 
    ============================================= =========== ===========
    Step                                          Trial (ps)  Grade (ps)
    ============================================= =========== ===========
-   head register, clock to output                57          57
-   head decode, rotation and masking             330         330
-   prefix count to four                          378         378
-   usable test and issue decision                152         130
-   selection of the next head                    238         80
-   setup and uncertainty                         70          70
-   total                                         1,225       1,045
-   slack at 1.111 ns, ideal clocks               -113        66
+   head register, clock to output                57          46
+   head decode, rotation and masking             330         341
+   prefix count to four                          378         300
+   usable test and issue decision                152         .
+   selection of the next head                    238         .
+   encode of the candidate end                   .           85
+   bytes left of the candidate                   .           171
+   selection among the candidates                .           113
+   setup and uncertainty                         70          58
+   total                                         1,225       1,114
+   slack at 1.111 ns, ideal clocks               -113        -3
    ============================================= =========== ===========
 
-The 66 ps left must hold the clock tree's skew between the head register
-and the window's segment registers, which start the loop too, and the
-wires that placement adds after the estimate. Section 5.4's budget of
-1,099 ps is 126 ps under the trial's 1,225 ps, and 140 ps under the 1,238.7 ps
-that sign-off measured for release 1.0 at 1.25 ns, because it left out the
-spread of the end vectors over the issue count.
+The grade's column is the worst loop path at placement, which ends at the
+count register through the candidate's subtraction (attempt 1 of the grade,
+``runs/2026-12-21-grade-attempts.rst``). Section 5.4's budget of 1,099 ps
+was 126 ps under the trial's 1,225 ps; its decode and masking line was the
+largest miss.
 
 18.3 Refill accept and the segments' clock gates
 ------------------------------------------------
 
-The refill accept is the room bit of the selected candidate, ANDed with the
-block's availability and the kill. It enables the two segments' clock gates
-(Section 4.2). Each gate samples its enable at its own clock pin, which the
-tree reaches before the registers, while the enable starts at the segment
-registers behind the gate, which the gated branch reaches after them. Moving
-a gate later in the tree gives its enable that time and takes the same from
-every loop path that starts at the segment registers. The table below
-budgets both classes at SS with the trial's tree at global routing, which
-placed each gate on the first leaf buffer. Arrival and required times count
-from the clock edge at the port.
+The refill accept enables the two segments' clock gates through each
+segment's own write condition (Section 4.2). A gate samples its enable at
+its own clock pin, while the enable's worst paths start at the segment
+registers behind that gate. For such a path the gate's position cancels: the
+launch is the gate's clock arrival plus the gate and the gated branch, and
+the capture is the gate's clock arrival. Its slack at SS is
+
+   1,111 - 38 - setup of the gate + reconvergence - gate delay - branch latency - clock to output - logic,
+
+so only the branch latency (gate clock pin to the segment registers) and the
+logic count. A loop path from the segment registers to the head register
+pays the segment registers' lateness against the head register instead. The
+table below gives both classes at global routing with each line.
 
 .. table:: Enable and segment-register paths at SS, 1.111 ns
 
@@ -2041,42 +2070,53 @@ from the clock edge at the port.
    Line                                         Enable,   Loop,     Enable,   Loop,
                                                 trial     trial     grade     grade
    ============================================ ========= ========= ========= =========
-   gate clock pin arrival                       54        54        54        54
-   gate clock pin to gated clock                28        28        28        28
-   gated branch latency                         101       101       101       101
-   segment register clock to output             59        59        59        59
-   logic to the gate enable or head register    914       1,034     734       854
-   data arrival                                 1,157     1,277     977       1,097
-   capture clock arrival                        54        154       54        154
-   period less uncertainty, with reconvergence  1,082     1,082     1,082     1,082
-   setup time                                   40        21        40        21
-   required                                     1,096     1,215     1,096     1,215
-   slack                                        -61       -62       119       118
+   gate clock pin arrival                       54        54        .         .
+   gate clock pin to gated clock                28        28        .         .
+   gated branch latency                         101       101       .         .
+   segment register clock to output             59        59        .         .
+   logic to the gate enable or head register    914       1,034     .         .
+   capture clock arrival                        54        154       .         .
+   setup time                                   40        21        .         .
+   slack                                        -61       -62       .         .
    ============================================ ========= ========= ========= =========
 
-The loop columns are the paths from the segment registers to the head
-register, whose clock arrives at 154 ps.
-
-With the grade's loop end both classes gain the 180 ps of Section 18.2, so
-the gate stays where the tree builder puts it. A gate placed d ps later gains
-d on its enable and loses d on the loop paths from its segment registers,
-whose slack at 1.111 ns then limits d. Every position tried is recorded with
-both classes' slack.
+The grade's columns come from its runs (Section 18.5). A gate moved later in
+the tree with its branch unchanged leaves its enable as it was and costs the
+loop paths from its registers the same time, so the gates stay where the
+tree builder puts them unless the branch latency itself is shortened.
 
 18.4 Other paths at 1.111 ns
 ----------------------------
 
-The rewrite queue of the serial path (Section 8.5) takes an entry either for
-the block left on a skip or for the block that an issued serial instruction
-ends. The grade builds both entries from registers, the block table's set,
-half, way and marks of the accumulated and of the decoded block, and the
-late skip and issue only choose between them and enable the write. The
-credit counter (Section 9) adds the refunds of the slot checkers, whose
-unused-credit term comes late through slot 1's decode, and the first issue.
-The grade forms the count for each value of these two late terms from the
-early terms and selects with them last. The restart outputs, the
-restart_valid compare and the credit backlog had more than 35 ps of slack at
-global routing in the trial and are left as they are.
+The rewrite queue of the serial path (Section 8.5) writes in one cycle the
+word of the block left on a skip, or the word of the block in which an
+issued serial instruction ends at or past byte 31, and in the second case
+also the merged word of the next block when the instruction crosses into a
+block that is not serial. The grade builds the first word for both cases and
+the second word from registers (the block table's set, half, way, marks,
+good and rewritable flags, and the accumulated or decoded marks), and the
+late skip and issue only choose the first word and enable the writes. The
+fill check of Section 8.5 is unchanged.
+
+The credit counter (Section 9) adds the refunds of the killed groups, the
+accepted credit_return, the unused credit of the slot checkers and the first
+issue. The unused credit is late: it follows slot 1's decode, and fetch_flush
+clears the slots that would have used it. The grade forms the count for each
+value of the unused credit and the first issue from the early terms, with
+the saturation at CREDITS of Section 9, and selects with those two last. The
+refunds of killed groups come from registers.
+
+The byte queue's table writes, FIFO pop and count, and the serial path's
+decode starts all follow the accept or consume, so they gain with the loop
+end. The restart_addr outputs had 4.4 ps of slack at global routing in the
+trial, the restart_valid compare 41.0 ps and the credit backlog 35.0 ps; they
+are checked at every routed stage of the grade.
+
+18.5 Results of the grade
+-------------------------
+
+The attempts and their figures are recorded in
+``runs/2026-12-21-grade-attempts.rst``.
 
 19. References
 ==============
