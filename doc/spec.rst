@@ -2008,12 +2008,19 @@ waits for it.
                                                                                   count equal to 0
    ============ ============================ ==================================== ======================
 
-For a consuming candidate with p encoded as a position, the next head is
-head + p + 1 modulo 64. The bytes left with and without a refill, and the
-room and emptied bits, are picked by the one-hot p from Section 5.3's tables
-of the registers, because a subtraction after the encode made the bytes left
-the longest path (Section 18.5). Without a candidate the head and count are
-kept.
+For a consuming candidate, the next head, the bytes left and the room and
+emptied bits are picked by its one-hot p from Section 5.3's tables of the
+registers. An encoded p with an adder and a subtractor took less area but
+made the head and the bytes left the longest paths (Section 18.5). The bytes
+left with a refill are the selected bytes left plus 32, which changes only
+their two top bits after the select. Without a candidate the head and count
+are kept.
+
+The head register fans out to the scan's four rotations and to the serial
+path's rotation of the whole window. The scan therefore keeps its own copy of
+the head, loaded with the same value at every edge, for its rotations, its
+head segment and its tables, so that the head loop starts without the
+serial path's load.
 The accept then follows Section 5.3 unchanged: no kill pending, a block
 available, and the count already at most WINDOW_BYTES - 32 or the selected
 room bit set, and a redirected block accepted into an emptied window still
