@@ -37,6 +37,7 @@ export SIGNAL_LAYERS := M2-M7
 ILD_CLK_PERIOD ?=
 ILD_DIE_SIZE   ?=
 ILD_SYNTH_TRIES  ?=
+ILD_KEEP_PORT_BUFFERS ?=
 ifneq ($(ILD_CLK_PERIOD),)
 export ILD_CLK_PERIOD
 endif
@@ -45,6 +46,9 @@ export ILD_DIE_SIZE
 endif
 ifneq ($(ILD_SYNTH_TRIES),)
 export ILD_SYNTH_TRIES
+endif
+ifneq ($(ILD_KEEP_PORT_BUFFERS),)
+export ILD_KEEP_PORT_BUFFERS
 endif
 
 .PHONY: all synth rules floorplan pdn scan_swap place scan_stitch legalize timing netlist \
@@ -64,8 +68,8 @@ all: gds views netlist
 SDC_IN := $(SDC) $(BUILD)/settings.txt
 $(BUILD)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@printf 'ILD_CLK_PERIOD=%s\nILD_DIE_SIZE=%s\nILD_SYNTH_TRIES=%s\n' \
-	  '$(ILD_CLK_PERIOD)' '$(ILD_DIE_SIZE)' '$(ILD_SYNTH_TRIES)' > $@.new
+	@printf 'ILD_CLK_PERIOD=%s\nILD_DIE_SIZE=%s\nILD_SYNTH_TRIES=%s\nILD_KEEP_PORT_BUFFERS=%s\n' \
+	  '$(ILD_CLK_PERIOD)' '$(ILD_DIE_SIZE)' '$(ILD_SYNTH_TRIES)' '$(ILD_KEEP_PORT_BUFFERS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A stage is redone when the contents of its inputs change: each stage's
@@ -939,7 +943,7 @@ grade-sources: $(GRADE_BUILD)/sources.done
 
 GRADE_SYNTH_TRIES  ?=
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_SOURCES)/rtl ILD_CLK_PERIOD=$(GRADE_PERIOD) \
-             ILD_DIE_SIZE="$(GRADE_DIE)" ILD_SYNTH_TRIES=$(GRADE_SYNTH_TRIES) \
+             ILD_DIE_SIZE="$(GRADE_DIE)" ILD_SYNTH_TRIES=$(GRADE_SYNTH_TRIES) ILD_KEEP_PORT_BUFFERS=1 \
              EARLY_CONFIG=$(GRADE_SIGNOFF_CONFIG)
 
 grade-%: $(GRADE_BUILD)/sources.done
@@ -951,4 +955,41 @@ grade-function: $(GRADE_BUILD)/sources.done $(ECO_BUILD)/sources.done
 	$(GRADE_MAKE) equivalence-placed EQUIVALENCE_RTL="$$(ls $(ECO_SOURCES)/rtl/*.sv | sort | tr '\n' ' ')" \
 	  EQUIVALENCE_JOB=$(GRADE_BUILD)/equivalence_function
 
-.PHONY: grade-sources grade-function
+# The grade's routed layout timed as sign-off times it, with the release
+# 1.2 recovery's sessions: extraction of the final DEF by the open timer's
+# tool, then one session a scenario, each with the grade's period in func
+# mode. compare_timing.py holds the worst 100 endpoints of a sign-off run of
+# the grade (GRADE_SIGNOFF_RUN) to within 1 ps of these measures.
+GRADE_MEASURE    := $(GRADE_BUILD)/measure
+GRADE_SIGNOFF_RUN ?= build/signoff/ild-900
+grade_measure_env = REC_DIR=$(abspath $(GRADE_MEASURE)) REC_SCRIPTS=$(abspath recovery) \
+                    REC_LIB_DIR=$(REC_DIR)/lib LEF_FILES="$(LEF_FILES)" ILD_CLK_PERIOD=$(GRADE_PERIOD)
+
+$(GRADE_MEASURE)/final.spef: $(GRADE_BUILD)/final.def recovery/extract.tcl
+	mkdir -p $(GRADE_MEASURE)
+	cp $(GRADE_BUILD)/final.def $(GRADE_MEASURE)/final.def
+	$(grade_measure_env) REC_STAGE=final $(TIMING_TOOL) -no_init -no_splash -threads $(THREADS) -exit \
+	  recovery/extract.tcl > $(GRADE_MEASURE)/extract.log 2>&1 || { tail -20 $(GRADE_MEASURE)/extract.log; exit 1; }
+
+$(GRADE_MEASURE)/measure/final.done: $(GRADE_MEASURE)/final.spef $(REC_BUILD)/lib.done recovery/measure.tcl \
+                                     recovery/session.tcl recovery/buffers.tcl $(SDC)
+	mkdir -p $(GRADE_MEASURE)/measure
+	for scenario in $(REC_SCENARIOS); do \
+	  $(grade_measure_env) ILD_MODE=$${scenario%_*} REC_CORNER=$${scenario#*_} REC_STAGE=final \
+	    $(TIMING_TOOL) -no_init -no_splash -threads 2 -exit recovery/measure.tcl \
+	    > $(GRADE_MEASURE)/measure/final_$$scenario.log 2>&1 & \
+	done; wait
+	for scenario in $(REC_SCENARIOS); do \
+	  grep -q "^measured $$scenario" $(GRADE_MEASURE)/measure/final_$$scenario.log \
+	    || { tail -20 $(GRADE_MEASURE)/measure/final_$$scenario.log; exit 1; }; \
+	done
+	cat $(foreach scenario,$(REC_SCENARIOS),$(GRADE_MEASURE)/measure/final_$(scenario).summary)
+	cd $(GRADE_MEASURE)/measure && sha256sum final_*.tsv final_*.summary > final.done
+
+grade-measure: $(GRADE_MEASURE)/measure/final.done
+
+grade-compare: $(GRADE_MEASURE)/measure/final.done
+	python3 scripts/compare_timing.py --signoff $(GRADE_SIGNOFF_RUN)/timing \
+	  --measure $(GRADE_MEASURE)/measure/final
+
+.PHONY: grade-sources grade-function grade-measure grade-compare

@@ -16,6 +16,18 @@ set_placement_padding -masters $padding_masters -left $padding_sites -right $pad
 # Every port gets its own buffer, and scan_en its tree
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# Timing repair may take a port buffer out where the port's path is tight,
+# and sign-off wants one at every switching port. With ILD_KEEP_PORT_BUFFERS
+# the nets between the ports and their buffers are left alone.
+if {[info exists ::env(ILD_KEEP_PORT_BUFFERS)] && $::env(ILD_KEEP_PORT_BUFFERS) eq "1"} {
+  set clock_ports [get_ports {clk ring_clk}]
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[lsearch -exact $clock_ports $port] < 0} {
+      set_dont_touch [get_nets -of_objects $port]
+    }
+  }
+}
 repair_design
 
 # Sizing, buffering and flavor swaps only: no pin swaps or rebuilt cones, so
