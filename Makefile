@@ -362,29 +362,36 @@ ci: ci-bench ci-eco-bench ci-rec-design ci-flow
 # runs/signoff.csv after a change that moves the figures.
 # The ECO of release 1.1 is built on the release's layout and signed off
 # in its own configuration after it.
-# Release 1.2's recovery is built on release 1.1's layout in turn. The
-# layouts are built one after the other, then the project's checks run on
-# them, and then the three sign-off runs go side by side, each in its own
-# folder. Each run holds up to 11 GB, so the checks, whose simulator builds
-# take several more, do not run beside them.
+# Release 1.2's recovery is built on release 1.1's layout in turn, and
+# release 2.0, the 900 MHz grade, from its own synthesis. The layouts are
+# built one after the other, then the project's checks run on them, and then
+# the four sign-off runs go two side by side, each in its own folder. Each
+# run holds up to 11 GB, so the checks, whose simulator builds take several
+# more, do not run beside them, and four runs at once could fill the memory.
 SIGNOFF_JOBS ?= 4
 ECO_SIGNOFF_CONFIG := signoff/ild_eco.toml
 REC_SIGNOFF_CONFIG := signoff/ild_rec.toml
 SIGNOFF_CHECKS := check check-fails check-routed check-routed-fails equivalence scan-checks paths \
                   eco-check-routed eco-check-fails eco-equivalence eco-scan-checks eco-paths \
-                  rec-check-routed rec-count rec-count-fails rec-equivalence rec-scan-checks rec-paths rec-power
+                  rec-check-routed rec-count rec-count-fails rec-equivalence rec-scan-checks rec-paths rec-power \
+                  grade-checks
 signoff:
 	$(MAKE) all eco rec
+	$(MAKE) grade-all
 	$(MAKE) -j4 $(SIGNOFF_CHECKS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild $(SIGNOFF_ARGS) \
-	  > build/signoff-ild.log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild-1.1 $(SIGNOFF_ARGS) \
-	  > build/signoff-ild-1.1.log 2>&1 & eco=$$!; \
-	signoff run $(REC_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ild-1.2 $(SIGNOFF_ARGS) \
-	  > build/signoff-ild-1.2.log 2>&1 & rec=$$!; \
-	status=0; for pid in $$base $$eco $$rec; do wait $$pid || status=1; done; \
-	for log in build/signoff-ild.log build/signoff-ild-1.1.log build/signoff-ild-1.2.log; do tail -n 3 $$log; done; \
-	exit $$status
+	$(call signoff_pair,$(SIGNOFF_CONFIG),ild,$(ECO_SIGNOFF_CONFIG),ild-1.1)
+	$(call signoff_pair,$(REC_SIGNOFF_CONFIG),ild-1.2,$(GRADE_SIGNOFF_CONFIG),ild-900)
+	$(MAKE) grade-compare GRADE_SIGNOFF_RUN=build/signoff/ild-900
+
+# $(call signoff_pair,CONFIG,NAME,CONFIG,NAME): two sign-off runs side by
+# side, each in its own folder; both are waited for, and either failing
+# fails the pair
+define signoff_pair
+	signoff run $1 -j $(SIGNOFF_JOBS) --out build/signoff/$2 $(SIGNOFF_ARGS) > build/signoff-$2.log 2>&1 & first=$$!; \
+	signoff run $3 -j $(SIGNOFF_JOBS) --out build/signoff/$4 $(SIGNOFF_ARGS) > build/signoff-$4.log 2>&1 & second=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; \
+	tail -n 3 build/signoff-$2.log build/signoff-$4.log; exit $$status
+endef
 
 .PHONY: ci ci-bench ci-eco-bench ci-rec-design signoff
 
@@ -992,4 +999,36 @@ grade-compare: $(GRADE_MEASURE)/measure/final.done
 	python3 scripts/compare_timing.py --signoff $(GRADE_SIGNOFF_RUN)/timing \
 	  --measure $(GRADE_MEASURE)/measure/final
 
-.PHONY: grade-sources grade-function grade-measure grade-compare
+# The routed design checks on the grade's layout, and its abstract against
+# release 1.2's: same outline, pins and reserved tracks
+grade-check-routed: $(GRADE_BUILD)/sources.done
+	$(GRADE_MAKE) check-routed
+	python3 scripts/compare_abstract.py $(REC_BUILD)/views/ild.lef $(GRADE_BUILD)/views/ild.lef \
+	  > $(GRADE_BUILD)/compare_abstract.log 2>&1 || { cat $(GRADE_BUILD)/compare_abstract.log; exit 1; }
+	cat $(GRADE_BUILD)/compare_abstract.log
+
+# Scan flush and four-state reset on the grade's netlist
+grade-scan-checks: $(GRADE_BUILD)/sources.done
+	$(GRADE_MAKE) scan-flush reset-x-netlist SCAN_BUILD=$(GRADE_BUILD)/scan
+
+# Delay buffers by release 1.2's structural rule
+$(GRADE_BUILD)/delay_buffers.txt: $(GRADE_BUILD)/final.odb recovery/count_buffers.tcl recovery/buffers.tcl
+	BUILD_DIR=$(GRADE_DIR) ILD_MODE=func ILD_CLK_PERIOD=$(GRADE_PERIOD) REC_SCRIPTS=$(abspath recovery) \
+	  $(call layout,recovery/count_buffers.tcl,$(GRADE_BUILD)/count_buffers.log)
+grade-count: $(GRADE_BUILD)/delay_buffers.txt $(REC_BUILD)/delay_buffers.txt
+	grep '^delay buffers' $(REC_BUILD)/count_buffers.log $(GRADE_BUILD)/count_buffers.log
+
+# The own power report of the grade, with the workload's activity at the
+# grade's period
+grade-power: $(GRADE_BUILD)/sources.done
+	$(GRADE_MAKE) power POWER_BUILD=$(GRADE_BUILD) POWER_DESIGN=$(GRADE_BUILD)/design.json \
+	  POWER_SOURCES=$(GRADE_SOURCES) POWER_SIM=build/power/g900 SIM_PERIOD=$(shell python3 -c "print($(GRADE_PERIOD) / 1000)")
+
+# Every project check of the grade, one after another, so that no two
+# builds of its stages run at once
+grade-checks: $(GRADE_BUILD)/sources.done
+	$(GRADE_MAKE) -j4 check check-routed equivalence paths
+	$(MAKE) grade-check-routed grade-scan-checks grade-function grade-count grade-power grade-measure
+
+.PHONY: grade-sources grade-function grade-measure grade-compare grade-check-routed grade-scan-checks grade-count \
+        grade-power grade-checks

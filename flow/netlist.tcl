@@ -29,6 +29,10 @@ if {$stage eq "final"} {
 # them removed, as it compares the functional mode alone.
 foreach bterm [$block getBTerms] {
   if {[string match "scan_out*" [$bterm getName]]} {
+    # a grade may hold its port nets untouched (flow/legalize.tcl)
+    if {[$bterm getNet] ne "NULL"} {
+      [$bterm getNet] setDoNotTouch 0
+    }
     $bterm disconnect
     odb::dbBTerm_destroy $bterm
   }
