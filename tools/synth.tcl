@@ -54,7 +54,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all -across
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 read_rtl -top ild {*}$rtl_files
 read_sdc -read_dir /opt/signoff [file dirname [info script]]/../constraints/ild.sdc
