@@ -243,7 +243,7 @@ equivalence-placed: $(BUILD)/legalize_equivalence_netlist.v $(BUILD)/synth.v
 
 EARLY_CONFIG ?= signoff/ild.toml
 early: $(BUILD)/legalize.odb
-	signoff run $(EARLY_CONFIG) --early $(BUILD)/legalize.def
+	signoff run $(EARLY_CONFIG) --early $(BUILD)/legalize.def -j $(THREADS)
 
 # Worst setup paths at SS by group, from the routed design's parasitics
 paths: $(BUILD)/final.odb $(BUILD)/final.spef
