@@ -900,13 +900,14 @@ rec-paths: $(REC_BUILD)/final.odb $(REC_BUILD)/final.spef
 	cat $(REC_BUILD)/paths_final.rpt
 
 # The recovery's cells by unit, with its removed buffers where they stood,
-# its threshold swaps and its smaller drives marked
+# its threshold swaps and its smaller drives marked in pale tints that no
+# unit uses
 rec-picture: $(REC_BUILD)/final.def
 	mkdir -p doc/images
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(REC_BUILD)/final.def --lef $(LEF_FILES) \
-	  --start $(ECO_BUILD)/final.def --mark "removed buffers" "#ffffff" $(REC_BUILD)/removals.txt \
-	  --mark "threshold swaps" "#ff00ff" $(REC_BUILD)/vt_swaps.txt \
-	  --mark "smaller drives" "#ff4500" $(REC_BUILD)/resizes.txt \
+	  --start $(ECO_BUILD)/final.def --mark "removed buffers" "#a0c8ff" $(REC_BUILD)/removals.txt \
+	  --mark "threshold swaps" "#aaffc3" $(REC_BUILD)/vt_swaps.txt \
+	  --mark "smaller drives" "#ffa0c8" $(REC_BUILD)/resizes.txt \
 	  --png doc/images/ild_rec_units.png --table $(REC_BUILD)/units.txt
 	cat $(REC_BUILD)/units.txt
 

@@ -31,6 +31,10 @@ TOP_COLOUR = "#a9a9a9"
 FLOW_COLOUR = "#404040"
 SRAM_COLOUR = "#ffffff"
 
+# A mark's colour must lie at least this far from every unit's, as a
+# distance in RGB (0 to 255 a channel), or the mark reads as that unit
+MARK_DISTANCE = 80.0
+
 
 def read_sizes(lef_files):
     sizes = {}
@@ -84,6 +88,10 @@ def read_def(path, sizes):
     return die, cells
 
 
+def colour_distance(first, second):
+    return sum((int(first[i:i + 2], 16) - int(second[i:i + 2], 16)) ** 2 for i in (1, 3, 5)) ** 0.5
+
+
 def unit_of(name, master):
     if master.startswith("fakeram"):
         return "SRAM"
@@ -125,6 +133,13 @@ def main():
                         help="draw the cells named first on each line of LIST, enlarged, over the units")
     parser.add_argument("--start", help="layout that places marked cells missing from --def")
     arguments = parser.parse_args()
+
+    unit_colours = [(unit, colour) for unit, colour, _ in UNITS]
+    unit_colours += [("top level", TOP_COLOUR), ("tree and repair", FLOW_COLOUR), ("SRAM", SRAM_COLOUR)]
+    for label, colour, _ in arguments.mark:
+        for unit, unit_colour in unit_colours:
+            if colour_distance(colour, unit_colour) < MARK_DISTANCE:
+                sys.exit("unit_picture: mark %s in %s is too close to %s in %s" % (label, colour, unit, unit_colour))
 
     die, cells = read_def(arguments.layout, read_sizes(arguments.lef))
     if not cells:
@@ -192,7 +207,9 @@ def main():
         marked.append((label, colour, layer, len(names), by_unit))
         y = die[1] - (len(marked) + 1) * 6.0
         top.shapes(layer).insert(db.DBox(die[0], y, die[0] + 6.0, y + 4.0))
-        top.shapes(legend).insert(db.DText(label, db.DTrans(db.DVector(die[0] + 8.0, y + 2.0))))
+        text = db.DText(label, db.DTrans(db.DVector(die[0] + 8.0, y + 2.0)))
+        text.valign = db.VAlign.VAlignCenter
+        top.shapes(legend).insert(text)
 
     # Cell count and 90% box of each unit
     with open(arguments.table, "w") as table:
