@@ -354,8 +354,38 @@ SIGNOFF_CONFIG := signoff/ild.toml
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-bench
 
-# What CI runs on every landing
-ci: ci-bench ci-eco-bench ci-rec-design ci-flow
+# What CI runs on every landing: five jobs side by side, each in a make of
+# its own with its own build and sign-off folders and thread count, 14
+# threads in all on the machine's 15 cores
+#                    threads  targets
+CI_JOB_bench       := 3       ci-bench
+CI_JOB_eco         := 2       ci-eco-bench ci-rec-design
+CI_JOB_flow        := 4       ci-flow
+CI_JOB_grade-bench := 3       ci-grade-bench
+CI_JOB_grade-flow  := 2       ci-grade-flow
+CI_JOBS            := bench eco flow grade-bench grade-flow
+CI_LOGS            := build/ci
+
+# Every make that looks at a stamp rewrites it, so two jobs that read the
+# same sources or rules would collide there. These are made first, and the
+# jobs then take them as they stand (make -o).
+CI_SHARED = $(ECO_BUILD)/sources.done $(GRADE_BUILD)/sources.done $(RULES)/tracks.tcl
+
+ci: $$(CI_SHARED)
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory -k -O -j $(words $(CI_JOBS)) $(addprefix ci-job-,$(CI_JOBS))
+
+# A job's make runs one stage at a time (-j 1), so that the job keeps to its
+# threads. Its log is printed whole when it ends.
+ci-job-%:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 1 $(foreach file,$(CI_SHARED),-o $(file)) \
+	  THREADS=$(firstword $(CI_JOB_$*)) $(wordlist 2,$(words $(CI_JOB_$*)),$(CI_JOB_$*)) \
+	  > $(CI_LOGS)/$*.log 2>&1; \
+	echo "$$? $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$*.status
+	@cat $(CI_LOGS)/$*.log; read status seconds < $(CI_LOGS)/$*.status; \
+	echo "ci job $*: exit $$status after $$seconds s on $(firstword $(CI_JOB_$*)) threads"; \
+	exit $$status
 
 # Every result from the sources: the layout to GDS, the views, the project's
 # own checks and a whole sign-off run. SIGNOFF_ARGS=--record renews
@@ -1033,3 +1063,18 @@ grade-checks: $(GRADE_BUILD)/sources.done
 
 .PHONY: grade-sources grade-function grade-measure grade-compare grade-check-routed grade-scan-checks grade-count \
         grade-power grade-checks
+
+# The grade's lock, design rules, bench, coverage and mutants on its own
+# configuration, for CI
+ci-grade-bench: $(GRADE_BUILD)/sources.done
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/ci-grade-bench
+
+# The grade's flow through global placement with the floorplan and scan
+# check and its bad cases, the placed netlist against the grade's RTL and
+# the early sign-off run. One make builds them in order, because two makes
+# at once would build the same stages in the same folder.
+ci-grade-flow: $(GRADE_BUILD)/sources.done
+	$(GRADE_MAKE) legalize check check-fails equivalence-placed early
+
+.PHONY: ci-grade-bench ci-grade-flow

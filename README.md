@@ -135,13 +135,23 @@ Nothing else is installed beyond what `.ci/run` installs.
 
 ## Use
 
-The test command, which CI runs on every landing (lock, design rules, every
-bench run, coverage and the mutants, the patched bench of release 1.1 on its
-RTL, then the flow to the routed netlist with the floorplan check, the
-equivalence check, the early sign-off run on the placed DEF, the
-routed-design checks and the scan runs):
+The test command, which CI runs on every landing:
 
     $ make ci
+
+It makes the patched sources of releases 1.1 and 2.0 and the layout rules
+first, then runs the five jobs of the next table side by side, each with
+its own build and sign-off folders and a fixed thread count, 14 threads in
+all. `make ci` prints each job's log when that job ends, and fails when
+any job fails.
+
+| Job | Threads | What it runs |
+|---|---|---|
+| bench | 3 | the sign-off command's lock, design rules, every bench run, coverage and the mutants on release 1.0's configuration |
+| eco | 2 | lock, design rules and the patched bench of release 1.1 on its RTL, then lock and design rules on release 1.2's configuration |
+| flow | 4 | release 1.0's flow to the routed netlist with the floorplan check and its bad cases, the equivalence check, the early sign-off run on the placed DEF, the routed-design checks and their bad cases, and the scan runs |
+| grade-bench | 3 | lock, design rules, every bench run, coverage and the mutants on the configuration of release 2.0, the 900 MHz speed grade (`signoff/ild_900.toml`) |
+| grade-flow | 2 | release 2.0's flow through global placement with the floorplan and scan check and its bad cases, the equivalence check of the placed netlist against its RTL and the early sign-off run on the placed DEF |
 
 `make signoff` rebuilds every result from a clean checkout, from synthesis to
 the GDS and the hand-off views of release 1.0, then release 1.1's ECO on
