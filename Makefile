@@ -1078,3 +1078,18 @@ ci-grade-flow: $(GRADE_BUILD)/sources.done
 	$(GRADE_MAKE) legalize check check-fails equivalence-placed early
 
 .PHONY: ci-grade-bench ci-grade-flow
+
+# The grade's routed cells by unit and its routed layout, drawn once the
+# grade is routed (make grade-finish). GRADE_PICTURE_DEF can name another
+# routed DEF to try the drawing on.
+GRADE_PICTURE_DEF ?= $(GRADE_BUILD)/final.def
+grade-picture: $(GRADE_PICTURE_DEF)
+	mkdir -p doc/images $(GRADE_BUILD)
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(GRADE_PICTURE_DEF) --lef $(LEF_FILES) \
+	  --png doc/images/ild_900_units.png --table $(GRADE_BUILD)/units.txt
+	cat $(GRADE_BUILD)/units.txt
+	QT_QPA_PLATFORM=offscreen DEF=$(GRADE_PICTURE_DEF) PNG=$(abspath doc/images/ild_900_routed.png) PIXELS=900 \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(GRADE_BUILD)/picture_routed.log 2>&1 \
+	  || { tail -20 $(GRADE_BUILD)/picture_routed.log; exit 1; }
+
+.PHONY: grade-picture
