@@ -143,7 +143,9 @@ It makes the patched sources of releases 1.1 and 2.0 and the layout rules
 first, then runs the five jobs of the next table side by side, each with
 its own build and sign-off folders and a fixed thread count, 14 threads in
 all. `make ci` prints each job's log when that job ends, and fails when
-any job fails.
+any job fails. `.ci/run` on a clean clone took 14.6 minutes, the grade's
+bench and release 1.0's flow being the longest jobs (14.5 and 14.4
+minutes).
 
 | Job | Threads | What it runs |
 |---|---|---|
