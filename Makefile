@@ -1026,6 +1026,14 @@ $(GRADE_MEASURE)/measure/final.done: $(GRADE_MEASURE)/final.spef $(REC_BUILD)/li
 
 grade-measure: $(GRADE_MEASURE)/measure/final.done
 
+# Where the segments' clock gates sit in the grade's tree: the enables' and
+# the loop's slack from the segment registers, with the clock paths, at SS
+grade-gates: $(GRADE_MEASURE)/measure/final.done
+	$(grade_measure_env) ILD_MODE=func REC_CORNER=SS REC_STAGE=final \
+	  $(TIMING_TOOL) -no_init -no_splash -threads 2 -exit scripts/gate_paths.tcl > $(GRADE_MEASURE)/gate_paths.log 2>&1 \
+	  || { tail -20 $(GRADE_MEASURE)/gate_paths.log; exit 1; }
+	grep -E '^(head register|byte_queue)' $(GRADE_MEASURE)/gate_paths.log
+
 grade-compare: $(GRADE_MEASURE)/measure/final.done
 	python3 scripts/compare_timing.py --signoff $(GRADE_SIGNOFF_RUN)/timing \
 	  --measure $(GRADE_MEASURE)/measure/final
@@ -1059,10 +1067,10 @@ grade-power: $(GRADE_BUILD)/sources.done
 # builds of its stages run at once
 grade-checks: $(GRADE_BUILD)/sources.done
 	$(GRADE_MAKE) -j4 check check-routed equivalence paths
-	$(MAKE) grade-check-routed grade-scan-checks grade-function grade-count grade-power grade-measure
+	$(MAKE) grade-check-routed grade-scan-checks grade-count grade-power grade-measure grade-gates
 
-.PHONY: grade-sources grade-function grade-measure grade-compare grade-check-routed grade-scan-checks grade-count \
-        grade-power grade-checks
+.PHONY: grade-sources grade-function grade-measure grade-gates grade-compare grade-check-routed grade-scan-checks \
+        grade-count grade-power grade-checks
 
 # The grade's lock, design rules, bench, coverage and mutants on its own
 # configuration, for CI
