@@ -51,6 +51,15 @@ ifneq ($(ILD_KEEP_PORT_BUFFERS),)
 export ILD_KEEP_PORT_BUFFERS
 endif
 
+# Timing settings of the stages from the tree on (flow/settings.tcl), at
+# the releases' values when unset:
+#   ILD_HOLD_MARGINS    hold margins in ps of cts, grt, drt and eco
+#                       (12 12 8 16)
+ILD_HOLD_MARGINS   ?=
+ifneq ($(ILD_HOLD_MARGINS),)
+export ILD_HOLD_MARGINS
+endif
+
 .PHONY: all synth rules floorplan pdn scan_swap place scan_stitch legalize timing netlist \
         cts grt drt eco finish gds views \
         restart check check-fails equivalence equivalence-placed early paths ci-flow clean-flow FORCE
@@ -68,8 +77,8 @@ all: gds views netlist
 SDC_IN := $(SDC) $(BUILD)/settings.txt
 $(BUILD)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@printf 'ILD_CLK_PERIOD=%s\nILD_DIE_SIZE=%s\nILD_SYNTH_TRIES=%s\nILD_KEEP_PORT_BUFFERS=%s\n' \
-	  '$(ILD_CLK_PERIOD)' '$(ILD_DIE_SIZE)' '$(ILD_SYNTH_TRIES)' '$(ILD_KEEP_PORT_BUFFERS)' > $@.new
+	@printf 'ILD_CLK_PERIOD=%s\nILD_DIE_SIZE=%s\nILD_SYNTH_TRIES=%s\nILD_KEEP_PORT_BUFFERS=%s\nILD_HOLD_MARGINS=%s\n' \
+	  '$(ILD_CLK_PERIOD)' '$(ILD_DIE_SIZE)' '$(ILD_SYNTH_TRIES)' '$(ILD_KEEP_PORT_BUFFERS)' '$(ILD_HOLD_MARGINS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A stage is redone when the contents of its inputs change: each stage's
@@ -84,14 +93,14 @@ place_inputs       := flow/place.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/scan_
 scan_stitch_inputs := flow/scan_stitch.tcl flow/libraries.tcl $(BUILD)/place.odb
 legalize_inputs    := flow/legalize.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/scan_stitch.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
 timing_inputs      := flow/timing.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/legalize.odb $(RULES)/layers.tcl
-cts_inputs         := flow/cts.tcl tools/layout/cts.tcl flow/corners.tcl $(SDC_IN) $(BUILD)/legalize.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
-grt_inputs         := flow/grt.tcl flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC_IN) $(BUILD)/cts.odb \
+cts_inputs         := flow/cts.tcl tools/layout/cts.tcl flow/corners.tcl flow/settings.tcl $(SDC_IN) $(BUILD)/legalize.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
+grt_inputs         := flow/grt.tcl flow/routed_session.tcl flow/settings.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC_IN) $(BUILD)/cts.odb \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
 drt_inputs         := flow/drt.tcl tools/layout/drt.tcl tools/layout/extraction.tcl \
-                      flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC_IN) $(BUILD)/grt.odb \
+                      flow/routed_session.tcl flow/settings.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC_IN) $(BUILD)/grt.odb \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
 eco_inputs         := flow/eco.tcl tools/layout/eco.tcl tools/layout/extraction.tcl \
-                      flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC_IN) $(BUILD)/drt.odb \
+                      flow/routed_session.tcl flow/settings.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC_IN) $(BUILD)/drt.odb \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
 finish_inputs      := flow/finish.tcl tools/layout/finish.tcl flow/corners.tcl $(SDC_IN) $(BUILD)/eco.odb $(RULES)/layers.tcl
 netlist_inputs     := flow/netlist.tcl flow/libraries.tcl $(BUILD)/final.odb
@@ -457,12 +466,12 @@ ECO_LIBS    := $(LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 eco_sources_inputs := $(ECO_PATCH) eco/design_json.py design.json $(RTL) $(wildcard model/*.sv tb/*.sv tb/*.svh tests/cases/*)
 eco_synth_inputs   := tools/synth.tcl $(SDC) $(ECO_BUILD)/sources.done
 eco_find_inputs    := eco/rectify.py $(BUILD)/final.v $(ECO_BUILD)/sources.done
-eco_patch_inputs   := eco/patch.tcl flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl \
+eco_patch_inputs   := eco/patch.tcl flow/routed_session.tcl flow/settings.tcl tools/layout/routing.tcl flow/corners.tcl \
                       flow/clock_trunks.tcl $(SDC) $(BUILD)/final.odb $(ECO_BUILD)/edits.tcl \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
-eco_route_inputs   := eco/route.tcl flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl \
+eco_route_inputs   := eco/route.tcl flow/routed_session.tcl flow/settings.tcl tools/layout/routing.tcl flow/corners.tcl \
                       flow/clock_trunks.tcl $(SDC) $(ECO_BUILD)/patch.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
-eco_repair_inputs  := eco/repair.tcl tools/layout/eco.tcl tools/layout/extraction.tcl flow/routed_session.tcl \
+eco_repair_inputs  := eco/repair.tcl tools/layout/eco.tcl tools/layout/extraction.tcl flow/routed_session.tcl flow/settings.tcl \
                       tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(ECO_BUILD)/route.odb \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
 eco_finish_inputs  := flow/finish.tcl tools/layout/finish.tcl flow/corners.tcl $(SDC) $(ECO_BUILD)/eco.odb $(RULES)/layers.tcl
@@ -713,7 +722,7 @@ rec_env = BUILD_DIR=$(REC_DIR) REC_DIR=$(REC_DIR) REC_SCRIPTS=$(abspath recovery
           LEF_FILES="$(LEF_FILES)"
 
 rec_session        := recovery/session.tcl recovery/buffers.tcl $(SDC) $(REC_BUILD)/lib.done
-rec_routed_session := flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) \
+rec_routed_session := flow/routed_session.tcl flow/settings.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
 
 rec_lib_inputs             := $(REC_SEQ_LIBS)

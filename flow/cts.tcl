@@ -4,6 +4,7 @@
 
 set build_dir $::env(BUILD_DIR)
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/settings.tcl
 source $::env(RULES_DIR)/padding.tcl
 source $::env(RULES_DIR)/layers.tcl
 read_db $build_dir/legalize.odb
@@ -52,7 +53,7 @@ report_worst_slack -min
 
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 12 -skip_pin_swap
+repair_timing -hold -hold_margin [hold_margin cts] -skip_pin_swap
 detailed_placement
 check_placement -verbose
 

@@ -17,6 +17,7 @@ detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_laye
 # Repair on extracted wires
 # =============================================================================
 
+set hold_margin [hold_margin drt]
 source $::env(TOOLS_DIR)/layout/drt.tcl
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

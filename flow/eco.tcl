@@ -22,9 +22,9 @@ puts [format "before: setup %.1f ps, hold %.1f ps, limit violations %d" $setup_s
 # Sign-off extracts afresh and reads each corner alone. On the port paths
 # into the F0 registers, whose clock leaves arrive about 25 ps after the
 # tree's mean, it read hold at FF 4.6 ps worse than this session, so the
-# repair keeps a margin that covers that and the 11 ps that sign-off showed
-# before the pin plan.
-set hold_margin 16
+# repair's default margin of 16 ps covers that and the 11 ps that sign-off
+# showed before the pin plan.
+set hold_margin [hold_margin eco]
 if {$setup_slack < 0 || $hold_slack < $hold_margin || $limits > 0} {
   repair_on_extraction $hold_margin
   extract_for_timing

@@ -17,7 +17,7 @@ report_worst_slack -min
 
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 12 -skip_pin_swap
+repair_timing -hold -hold_margin [hold_margin grt] -skip_pin_swap
 detailed_placement
 check_placement -verbose
 global_route {*}$global_route_options -verbose -congestion_report_file $build_dir/congestion.rpt

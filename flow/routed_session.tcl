@@ -5,6 +5,7 @@
 
 set build_dir $::env(BUILD_DIR)
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/settings.tcl
 source $::env(RULES_DIR)/padding.tcl
 source $::env(RULES_DIR)/layers.tcl
 read_db $build_dir/$routed_input.odb
