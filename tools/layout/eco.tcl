@@ -1,10 +1,6 @@
 # =============================================================================
-# eco.tcl : the layout tool's extraction and routed repair
+# eco.tcl : the layout tool's routed repair
 # =============================================================================
-
-proc extract_for_timing {} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-}
 
 proc repair_on_extraction {hold_margin} {
   repair_routed_timing -rounds 2 -hold_margin $hold_margin \
