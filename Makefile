@@ -51,11 +51,16 @@ ifneq ($(ILD_KEEP_PORT_BUFFERS),)
 export ILD_KEEP_PORT_BUFFERS
 endif
 
-# Timing settings of the stages from the tree on (flow/settings.tcl), at
-# the releases' values when unset:
+# Timing settings of the stages from the tree on (flow/settings.tcl), off
+# or at the releases' values when unset:
+#   ILD_REREAD_SDC      1 reads the constraints again after each extraction
 #   ILD_HOLD_MARGINS    hold margins in ps of cts, grt, drt and eco
 #                       (12 12 8 16)
+ILD_REREAD_SDC     ?=
 ILD_HOLD_MARGINS   ?=
+ifneq ($(ILD_REREAD_SDC),)
+export ILD_REREAD_SDC
+endif
 ifneq ($(ILD_HOLD_MARGINS),)
 export ILD_HOLD_MARGINS
 endif
@@ -77,8 +82,8 @@ all: gds views netlist
 SDC_IN := $(SDC) $(BUILD)/settings.txt
 $(BUILD)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@printf 'ILD_CLK_PERIOD=%s\nILD_DIE_SIZE=%s\nILD_SYNTH_TRIES=%s\nILD_KEEP_PORT_BUFFERS=%s\nILD_HOLD_MARGINS=%s\n' \
-	  '$(ILD_CLK_PERIOD)' '$(ILD_DIE_SIZE)' '$(ILD_SYNTH_TRIES)' '$(ILD_KEEP_PORT_BUFFERS)' '$(ILD_HOLD_MARGINS)' > $@.new
+	@printf 'ILD_CLK_PERIOD=%s\nILD_DIE_SIZE=%s\nILD_SYNTH_TRIES=%s\nILD_KEEP_PORT_BUFFERS=%s\nILD_REREAD_SDC=%s\nILD_HOLD_MARGINS=%s\n' \
+	  '$(ILD_CLK_PERIOD)' '$(ILD_DIE_SIZE)' '$(ILD_SYNTH_TRIES)' '$(ILD_KEEP_PORT_BUFFERS)' '$(ILD_REREAD_SDC)' '$(ILD_HOLD_MARGINS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A stage is redone when the contents of its inputs change: each stage's
@@ -102,7 +107,8 @@ drt_inputs         := flow/drt.tcl tools/layout/drt.tcl tools/layout/extraction.
 eco_inputs         := flow/eco.tcl tools/layout/eco.tcl tools/layout/extraction.tcl \
                       flow/routed_session.tcl flow/settings.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC_IN) $(BUILD)/drt.odb \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
-finish_inputs      := flow/finish.tcl tools/layout/finish.tcl flow/corners.tcl $(SDC_IN) $(BUILD)/eco.odb $(RULES)/layers.tcl
+finish_inputs      := flow/finish.tcl tools/layout/finish.tcl flow/corners.tcl flow/settings.tcl $(SDC_IN) $(BUILD)/eco.odb \
+                      $(RULES)/layers.tcl
 netlist_inputs     := flow/netlist.tcl flow/libraries.tcl $(BUILD)/final.odb
 gds_inputs         := scripts/gds_merge.py $(BUILD)/final.def
 views_inputs       := flow/views.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/final.odb $(BUILD)/final.spef \
@@ -474,7 +480,8 @@ eco_route_inputs   := eco/route.tcl flow/routed_session.tcl flow/settings.tcl to
 eco_repair_inputs  := eco/repair.tcl tools/layout/eco.tcl tools/layout/extraction.tcl flow/routed_session.tcl flow/settings.tcl \
                       tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC) $(ECO_BUILD)/route.odb \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
-eco_finish_inputs  := flow/finish.tcl tools/layout/finish.tcl flow/corners.tcl $(SDC) $(ECO_BUILD)/eco.odb $(RULES)/layers.tcl
+eco_finish_inputs  := flow/finish.tcl tools/layout/finish.tcl flow/corners.tcl flow/settings.tcl $(SDC) $(ECO_BUILD)/eco.odb \
+                      $(RULES)/layers.tcl
 eco_netlist_inputs := flow/netlist.tcl flow/libraries.tcl $(ECO_BUILD)/final.odb
 eco_gds_inputs     := scripts/gds_merge.py $(ECO_BUILD)/final.def
 eco_views_inputs   := flow/views.tcl flow/libraries.tcl $(SDC) $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef \
@@ -744,7 +751,7 @@ rec_routed_spef_inputs     := recovery/extract.tcl $(REC_BUILD)/routed.def
 rec_routed_measure_inputs  := recovery/measure.tcl $(rec_session) $(REC_BUILD)/routed.def $(REC_BUILD)/routed.spef
 rec_repair_inputs          := recovery/repair.tcl $(rec_routed_session) $(REC_BUILD)/routed.odb \
                               $(REC_BUILD)/measure/routed.done
-rec_finish_inputs          := flow/finish.tcl tools/layout/finish.tcl flow/corners.tcl $(SDC) $(REC_BUILD)/eco.odb \
+rec_finish_inputs          := flow/finish.tcl tools/layout/finish.tcl flow/corners.tcl flow/settings.tcl $(SDC) $(REC_BUILD)/eco.odb \
                               $(RULES)/layers.tcl
 rec_netlist_inputs         := flow/netlist.tcl flow/libraries.tcl $(REC_BUILD)/final.odb
 rec_gds_inputs             := scripts/gds_merge.py $(REC_BUILD)/final.def

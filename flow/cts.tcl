@@ -42,6 +42,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints_again
 report_clock_skew
 report_tns
 report_wns
@@ -58,6 +59,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+read_constraints_again
 report_clock_skew
 report_tns
 report_wns

@@ -17,10 +17,20 @@ detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_laye
 # Repair on extracted wires
 # =============================================================================
 
+# Port budgets on the routed tree
+if {$reread_constraints} {
+  extract_for_timing
+  read_constraints_again
+}
+
 set hold_margin [hold_margin drt]
 source $::env(TOOLS_DIR)/layout/drt.tcl
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {$reread_constraints} {
+  extract_for_timing
+  read_constraints_again
+}
 report_clock_skew
 report_tns
 report_wns

@@ -12,6 +12,8 @@ source $::env(TOOLS_DIR)/layout/eco.tcl
 # =============================================================================
 
 extract_for_timing
+read_constraints_again
+
 # The timer's own unit is the second
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -28,6 +30,7 @@ set hold_margin [hold_margin eco]
 if {$setup_slack < 0 || $hold_slack < $hold_margin || $limits > 0} {
   repair_on_extraction $hold_margin
   extract_for_timing
+  read_constraints_again
 }
 
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \

@@ -4,6 +4,7 @@
 
 set build_dir $::env(BUILD_DIR)
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/settings.tcl
 source $::env(RULES_DIR)/layers.tcl
 read_db $build_dir/eco.odb
 set ::clock_tree_built 1
@@ -40,6 +41,7 @@ write_def $build_dir/final.def
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+read_constraints_again
 report_tns
 report_wns
 report_worst_slack -min

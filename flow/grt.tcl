@@ -11,6 +11,7 @@ source $::env(FLOW_DIR)/routed_session.tcl
 
 global_route {*}$global_route_options -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
+read_constraints_again
 report_tns
 report_wns
 report_worst_slack -min
@@ -23,6 +24,7 @@ check_placement -verbose
 global_route {*}$global_route_options -verbose -congestion_report_file $build_dir/congestion.rpt
 
 estimate_parasitics -global_routing
+read_constraints_again
 report_clock_skew
 report_tns
 report_wns

@@ -32,6 +32,7 @@ if {$stage eq "legalize"} {
   source $::env(FLOW_DIR)/routed_session.tcl
   global_route {*}$global_route_options
   estimate_parasitics -global_routing
+  read_constraints_again
   set scene_options {-scenes slow}
 }
 

@@ -12,16 +12,19 @@ if {[info exists ::env(PATHS_STAGE)]} {
 # with the routed stages' settings
 if {$stage eq "final"} {
   source $::env(FLOW_DIR)/corners.tcl
+  source $::env(FLOW_DIR)/settings.tcl
   read_db $build_dir/final.odb
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   read_spef $build_dir/final.spef
+  read_constraints_again
 } else {
   set routed_input $stage
   source $::env(FLOW_DIR)/routed_session.tcl
   global_route {*}$global_route_options
   estimate_parasitics -global_routing
+  read_constraints_again
 }
 
 # =============================================================================
