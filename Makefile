@@ -54,12 +54,21 @@ endif
 # Timing settings of the stages from the tree on (flow/settings.tcl), off
 # or at the releases' values when unset:
 #   ILD_REREAD_SDC      1 reads the constraints again after each extraction
+#   ILD_HOLD_BY_CORNER  1 repairs hold once more after cts, grt, drt and
+#                       eco, in a session of each corner alone
 #   ILD_HOLD_MARGINS    hold margins in ps of cts, grt, drt and eco
 #                       (12 12 8 16)
 ILD_REREAD_SDC     ?=
+ILD_HOLD_BY_CORNER ?=
 ILD_HOLD_MARGINS   ?=
 ifneq ($(ILD_REREAD_SDC),)
 export ILD_REREAD_SDC
+endif
+ifneq ($(ILD_HOLD_BY_CORNER),)
+export ILD_HOLD_BY_CORNER
+endif
+ifneq ($(filter-out 0 1,$(ILD_HOLD_BY_CORNER)),)
+$(error ILD_HOLD_BY_CORNER must be 0 or 1, not '$(ILD_HOLD_BY_CORNER)')
 endif
 ifneq ($(ILD_HOLD_MARGINS),)
 export ILD_HOLD_MARGINS
@@ -82,8 +91,8 @@ all: gds views netlist
 SDC_IN := $(SDC) $(BUILD)/settings.txt
 $(BUILD)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@printf 'ILD_CLK_PERIOD=%s\nILD_DIE_SIZE=%s\nILD_SYNTH_TRIES=%s\nILD_KEEP_PORT_BUFFERS=%s\nILD_REREAD_SDC=%s\nILD_HOLD_MARGINS=%s\n' \
-	  '$(ILD_CLK_PERIOD)' '$(ILD_DIE_SIZE)' '$(ILD_SYNTH_TRIES)' '$(ILD_KEEP_PORT_BUFFERS)' '$(ILD_REREAD_SDC)' '$(ILD_HOLD_MARGINS)' > $@.new
+	@printf 'ILD_CLK_PERIOD=%s\nILD_DIE_SIZE=%s\nILD_SYNTH_TRIES=%s\nILD_KEEP_PORT_BUFFERS=%s\nILD_REREAD_SDC=%s\nILD_HOLD_BY_CORNER=%s\nILD_HOLD_MARGINS=%s\n' \
+	  '$(ILD_CLK_PERIOD)' '$(ILD_DIE_SIZE)' '$(ILD_SYNTH_TRIES)' '$(ILD_KEEP_PORT_BUFFERS)' '$(ILD_REREAD_SDC)' '$(ILD_HOLD_BY_CORNER)' '$(ILD_HOLD_MARGINS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A stage is redone when the contents of its inputs change: each stage's
@@ -98,15 +107,17 @@ place_inputs       := flow/place.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/scan_
 scan_stitch_inputs := flow/scan_stitch.tcl flow/libraries.tcl $(BUILD)/place.odb
 legalize_inputs    := flow/legalize.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/scan_stitch.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
 timing_inputs      := flow/timing.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/legalize.odb $(RULES)/layers.tcl
-cts_inputs         := flow/cts.tcl tools/layout/cts.tcl flow/corners.tcl flow/settings.tcl $(SDC_IN) $(BUILD)/legalize.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
-grt_inputs         := flow/grt.tcl flow/routed_session.tcl flow/settings.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC_IN) $(BUILD)/cts.odb \
+hold_inputs        := flow/hold_corner.tcl flow/settings.tcl tools/layout/extraction.tcl tools/layout/eco.tcl
+cts_inputs         := flow/cts.tcl tools/layout/cts.tcl flow/corners.tcl $(hold_inputs) $(SDC_IN) $(BUILD)/legalize.odb \
                       $(RULES)/padding.tcl $(RULES)/layers.tcl
-drt_inputs         := flow/drt.tcl tools/layout/drt.tcl tools/layout/extraction.tcl \
-                      flow/routed_session.tcl flow/settings.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC_IN) $(BUILD)/grt.odb \
-                      $(RULES)/padding.tcl $(RULES)/layers.tcl
-eco_inputs         := flow/eco.tcl tools/layout/eco.tcl tools/layout/extraction.tcl \
-                      flow/routed_session.tcl flow/settings.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(SDC_IN) $(BUILD)/drt.odb \
-                      $(RULES)/padding.tcl $(RULES)/layers.tcl
+grt_inputs         := flow/grt.tcl flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl \
+                      $(hold_inputs) $(SDC_IN) $(BUILD)/cts.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
+drt_inputs         := flow/drt.tcl tools/layout/drt.tcl \
+                      flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(hold_inputs) \
+                      $(SDC_IN) $(BUILD)/grt.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
+eco_inputs         := flow/eco.tcl \
+                      flow/routed_session.tcl tools/layout/routing.tcl flow/corners.tcl flow/clock_trunks.tcl $(hold_inputs) \
+                      $(SDC_IN) $(BUILD)/drt.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
 finish_inputs      := flow/finish.tcl tools/layout/finish.tcl flow/corners.tcl flow/settings.tcl $(SDC_IN) $(BUILD)/eco.odb \
                       $(RULES)/layers.tcl
 netlist_inputs     := flow/netlist.tcl flow/libraries.tcl $(BUILD)/final.odb
@@ -157,6 +168,25 @@ stage_mode = $(if $(filter cts grt drt eco finish,$1),layout,func)
 
 $(foreach stage,$(ODB_STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(BUILD)/%.stamp
 	ILD_MODE=$(call stage_mode,$*) $(call layout,flow/$*.tcl,$(BUILD)/$*.log)
+	$(if $(and $(filter 1,$(ILD_HOLD_BY_CORNER)),$(filter $(HOLD_STAGES),$*)),$(call hold_by_corner,$*))
+
+# With ILD_HOLD_BY_CORNER, the stages that repair hold repair it once more
+# in a session of each corner alone, as sign-off times it, the fast corner
+# last. The sessions work on STAGE_hold.odb, which becomes the stage's
+# database only once both have passed.
+HOLD_STAGES  := cts grt drt eco
+HOLD_CORNERS := SS FF
+
+# $(call hold_by_corner,STAGE)
+define hold_by_corner
+	mv $(BUILD)/$1.odb $(BUILD)/$1_hold.odb
+	$(foreach corner,$(HOLD_CORNERS),ILD_MODE=layout HOLD_STAGE=$1 HOLD_CORNER=$(corner) \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash flow/hold_corner.tcl > $(BUILD)/$1_hold_$(corner).log 2>&1 \
+	  || { tail -30 $(BUILD)/$1_hold_$(corner).log; exit 1; }; \
+	  ! grep -E '$(SDC_UNMATCHED)' $(BUILD)/$1_hold_$(corner).log || exit 1; \
+	  grep -E '^(before|after), ' $(BUILD)/$1_hold_$(corner).log; )
+	mv $(BUILD)/$1_hold.odb $(BUILD)/$1.odb
+endef
 
 finish: $(BUILD)/final.odb
 $(BUILD)/final.def $(BUILD)/final.spef: $(BUILD)/final.odb

@@ -4,8 +4,17 @@
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# A hold session of one corner loads that corner's views alone
+set corner_tags {slow SS fast FF}
+if {[info exists ::env(HOLD_CORNER)]} {
+  set corner_tags [dict filter $corner_tags value $::env(HOLD_CORNER)]
+}
+if {![dict size $corner_tags]} {
+  error "corners.tcl: unknown corner $::env(HOLD_CORNER)"
+}
+
+define_corners {*}[dict keys $corner_tags]
+foreach {corner tag} $corner_tags {
   foreach flavor {LVT RVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${tag}_nldm_220122.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${tag}_nldm_211120.lib.gz
