@@ -996,7 +996,9 @@ rec-picture: $(REC_BUILD)/final.def
 # A new implementation from RTL in release 1.2's outline and pins: release
 # 1.1's patched sources with the grade's patch on top, built by the base
 # flow's stages in GRADE_BUILD with clk at GRADE_PERIOD ps and the die fixed
-# at release 1.2's. make grade-STAGE runs the base flow's target STAGE there
+# at release 1.2's. Its stages read the constraints again after each
+# extraction, repair hold at each corner alone, and keep the hold margins of
+# GRADE_HOLD_MARGINS. make grade-STAGE runs the base flow's target STAGE there
 # (grade-legalize, grade-timing, grade-all, grade-check-routed and so on).
 GRADE_BUILD    ?= build/g900
 GRADE_DIR      := $(abspath $(GRADE_BUILD))
@@ -1005,6 +1007,7 @@ GRADE_PATCH    ?= grade/ild_900.patch
 GRADE_PERIOD   := 1111
 GRADE_DIE      := 197.424 134.730
 GRADE_SIGNOFF_CONFIG := signoff/ild_900.toml
+GRADE_HOLD_MARGINS   := 6 6 2 2
 
 grade_sources_inputs := $(GRADE_PATCH) grade/design_json.py eco/design_json.py $(ECO_BUILD)/sources.done
 
@@ -1028,6 +1031,7 @@ grade-sources: $(GRADE_BUILD)/sources.done
 GRADE_SYNTH_TRIES  ?=
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_SOURCES)/rtl ILD_CLK_PERIOD=$(GRADE_PERIOD) \
              ILD_DIE_SIZE="$(GRADE_DIE)" ILD_SYNTH_TRIES=$(GRADE_SYNTH_TRIES) ILD_KEEP_PORT_BUFFERS=1 \
+             ILD_REREAD_SDC=1 ILD_HOLD_BY_CORNER=1 ILD_HOLD_MARGINS="$(GRADE_HOLD_MARGINS)" \
              EARLY_CONFIG=$(GRADE_SIGNOFF_CONFIG)
 
 grade-%: $(GRADE_BUILD)/sources.done
