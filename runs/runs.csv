@@ -29,3 +29,6 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,cell_um2,slvt_pct,reco
 2026-12-21T00:58,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off --release (release 1.2; layout of run 00:47),17.3,0,2.0,0,0,23804,8639,6.5,runs/2026-12-21-release-1.2.rst
 2026-12-21T02:40,2026-12-20T05:33 with eco/ild_1.1.patch at 1.111 ns,legalize (grade trial),-113.3,-33626,not timed,not routed,not routed,23804,7698,11.3,runs/2026-12-21-grade-trial.rst
 2026-12-21T02:40,2026-12-20T05:33 with eco/ild_1.1.patch at 1.111 ns,grt (grade trial),-74.7,-28170,4.2,1,not routed,23804,7698,11.3,runs/2026-12-21-grade-trial.rst
+2026-12-21T02:50,2026-12-20T05:33 with eco/ild_1.1.patch at 1.111 ns,finish (grade before the timing settings),-68.4,-23901,4.5,0,0,23804,8475,15.7,runs/2026-12-21-grade-timing-settings.rst
+2026-12-21T03:00,2026-12-20T05:33 with eco/ild_1.1.patch at 1.111 ns,finish (grade with the timing settings),-71.3,-27697,9.1,0,0,23804,8453,16.7,runs/2026-12-21-grade-timing-settings.rst
+2026-12-21T03:00,2026-12-20T05:33 with eco/ild_1.1.patch at 1.111 ns,sign-off slack only (grade with the timing settings),-62.6,-21850,9.0,0,0,23804,8453,16.7,runs/2026-12-21-grade-timing-settings.rst
