@@ -454,8 +454,8 @@ signoff:
 	$(MAKE) all eco rec
 	$(MAKE) grade-all
 	$(MAKE) -j4 $(SIGNOFF_CHECKS)
-	$(call signoff_pair,$(SIGNOFF_CONFIG),ild,$(ECO_SIGNOFF_CONFIG),ild-1.1)
-	$(call signoff_pair,$(REC_SIGNOFF_CONFIG),ild-1.2,$(GRADE_SIGNOFF_CONFIG),ild-900)
+	$(call signoff_pair,$(GRADE_SIGNOFF_CONFIG),ild-900,$(SIGNOFF_CONFIG),ild)
+	$(call signoff_pair,$(ECO_SIGNOFF_CONFIG),ild-1.1,$(REC_SIGNOFF_CONFIG),ild-1.2)
 	$(MAKE) grade-compare GRADE_SIGNOFF_RUN=build/signoff/ild-900
 
 # $(call signoff_pair,CONFIG,NAME,CONFIG,NAME): two sign-off runs side by
