@@ -10,11 +10,12 @@ Run 2026-12-21T03:00 : Timing Settings of the 900 MHz Grade
 1. Cause
 ========
 
-The grade's build to GDS from release 1.1's sources at 1,111 ps (``make
-grade-grt`` and ``make grade-all``, THREADS=4, finished 02:50) left hold at
-FF at 4.5 ps against the routed ECO repair's margin of 16 ps. The repair's
-round was undone, because it lost setup slack in total at SS, where the
-grade's RTL misses setup by about 70 ps in the flow's timing:
+The grade's build to GDS from release 1.1's sources at 1,111 ps, with the
+grade's RTL patch still empty (``make grade-grt`` and ``make grade-all``,
+THREADS=4, finished 02:50), left hold at FF at 4.5 ps against the routed
+ECO repair's margin of 16 ps. The repair's round was undone, because it
+lost setup slack in total at SS, where this RTL misses setup by about 70 ps
+in the flow's timing:
 
 .. code-block:: text
 
@@ -97,7 +98,7 @@ Setup at the flow's own SS moved from -68.4 to -71.3 ps. Two builds with
 one setting each ended detailed routing at -71.6 ps (margins alone, TNS
 -25,104 ps) and -70.0 ps (constraints read again alone, TNS -24,161 ps), so
 part of the change is the repair's course rather than the settings. It was
-not analysed further, because the grade's RTL misses setup by about 60 ps
+not analysed further, because this RTL misses setup by about 60 ps
 at sign-off.
 
 4. Margins
@@ -128,8 +129,9 @@ that read over 4 ps better.
 ============
 
 Unset, the settings leave every stage's commands as they were. ``make all
-eco rec THREADS=8`` from an empty build folder (03:21 to 04:06) gave the
-final DEFs of releases 1.0, 1.1 and 1.2 to the byte:
+eco rec THREADS=8`` from an empty build folder (03:21 to 04:06), on these
+changes before they were moved onto commit 11bc786, gave the final DEFs of
+releases 1.0, 1.1 and 1.2 to the byte:
 
 .. code-block:: text
 
@@ -137,7 +139,32 @@ final DEFs of releases 1.0, 1.1 and 1.2 to the byte:
    556f5b020403cacfc01e253e565e44b9dfb1d7a87e2d9be270a6f63a04ee1a72  build/eco/final.def
    32116087e5c07562fbdc806c089e5ce0ef4788dde58e868eedb60699095acbf2  build/rec/final.def
 
-6. What failed or went unchecked
+6. With the grade's RTL patch
+=============================
+
+The settings were also built on the sources of commit 11bc786, whose grade
+RTL meets setup, against that commit's flow without them (``make
+grade-all``, THREADS=4, in separate build folders). The sign-off-like
+figures are those of ``make grade-measure``: OpenROAD's extraction of the
+final DEF and one session a scenario, which the record of release 1.2
+(Section 3) found equal to sign-off.
+
+.. table:: Grade RTL with and without the settings
+
+   ========================================= ========================= =========================
+   Figure                                    Without                   With
+   ========================================= ========================= =========================
+   eco: setup, hold (flow, two corners)      23.0 ps, 17.0 ps          22.3 ps, 7.7 ps
+   hold at FF after eco, FF alone (flow)     17.0 ps                   7.8 ps
+   setup at SS, hold at FF (grade-measure)   28.8 ps, 16.5 ps          29.6 ps, 7.4 ps
+   hold at SS (grade-measure)                38.2 ps                   21.1 ps
+   hold cells, logic cells                   3,199, 60,288             1,784, 58,983
+   cell area, SLVT share                     8,773.7 um2, 10.0%        8,660.2 um2, 11.6%
+   ========================================= ========================= =========================
+
+No sign-off run was made on these two layouts.
+
+7. What failed or went unchecked
 ================================
 
 - Only the slack check of the sign-off command ran on the grade's layout,
