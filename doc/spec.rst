@@ -2011,7 +2011,7 @@ waits for it.
 For a consuming candidate, the next head, the bytes left and the room and
 emptied bits are picked by its one-hot p from Section 5.3's tables of the
 registers. An encoded p with an adder and a subtractor took less area but
-made the head and the bytes left the longest paths (Section 18.5). The bytes
+made the head and the bytes left the longest paths (Section 18.6). The bytes
 left with a refill are the selected bytes left plus 32, which changes only
 their two top bits after the select. Without a candidate the head and count
 are kept.
@@ -2021,38 +2021,35 @@ path's rotation of the whole window. The scan therefore keeps its own copy of
 the head, loaded with the same value at every edge, for its rotations, its
 head segment and its tables, so that the head loop starts without the
 serial path's load.
+
 The accept then follows Section 5.3 unchanged: no kill pending, a block
 available, and the count already at most WINDOW_BYTES - 32 or the selected
 room bit set, and a redirected block accepted into an emptied window still
 loads the head at its entry byte and the count at 32 less the entry
 (Section 5.2). consume is the OR of the first issue and the skip. The
 marker never selects a group, because it is raised only when no end can
-issue. No register and no cycle of behaviour changes, which the equivalence
-check of the grade's RTL against release 1.1's shows (Section 18.5).
+issue. No cycle of behaviour changes and the only added register is the
+head's copy; release 1.1's bench passes on the grade's RTL (Section 18.6).
 
-.. table:: Head loop at SS, release 1.1's RTL and the grade's at placement, 1.111 ns
+.. table:: Worst head-loop path at SS at placement, 1.111 ns, ideal clocks
 
-   ============================================= =========== ===========
-   Step                                          Trial (ps)  Grade (ps)
-   ============================================= =========== ===========
-   head register, clock to output                57          46
-   head decode, rotation and masking             330         341
-   prefix count to four                          378         300
-   usable test and issue decision                152         .
-   selection of the next head                    238         .
-   encode of the candidate end                   .           85
-   bytes left of the candidate                   .           171
-   selection among the candidates                .           113
-   setup and uncertainty                         70          58
-   total                                         1,225       1,114
-   slack at 1.111 ns, ideal clocks               -113        -3
-   ============================================= =========== ===========
+   ================================================ =========== ===========
+   Step                                             Trial (ps)  Grade (ps)
+   ================================================ =========== ===========
+   register, clock to output                        57          83
+   rotation, masking, prefix count or skip target   708         546
+   usable test and issue, or candidate selects      152         237
+   selection of the next head                       238         154
+   setup and uncertainty                            70          72
+   total                                            1,225       1,092
+   slack                                            -113        +19
+   ================================================ =========== ===========
 
-The grade's column is the worst loop path at placement, which ends at the
-count register through the candidate's subtraction (attempt 1 of the grade,
-``runs/2026-12-21-grade-attempts.rst``). Section 5.4's budget of 1,099 ps
-was 126 ps under the trial's 1,225 ps; its decode and masking line was the
-largest miss.
+The trial's path runs from head[5] to head[5]. The grade's worst path
+(attempt 5 of ``runs/2026-12-21-grade-attempts.rst``) runs from a segment's
+start byte through the skip target's one-hot select to head[0]. Section
+5.4's budget of 1,099 ps was 126 ps under the trial's 1,225 ps; its decode
+and masking line (150 ps against 330 ps measured) was the largest miss.
 
 18.3 Refill accept and the segments' clock gates
 ------------------------------------------------
@@ -2087,7 +2084,7 @@ table below gives both classes at global routing with each line.
    slack                                        -61       -62       .         .
    ============================================ ========= ========= ========= =========
 
-The grade's columns come from its runs (Section 18.5). A gate moved later in
+The grade's columns come from its runs (Section 18.6). A gate moved later in
 the tree with its branch unchanged leaves its enable as it was and costs the
 loop paths from its registers the same time, so the gates stay where the
 tree builder puts them unless the branch latency itself is shortened.
@@ -2119,7 +2116,44 @@ end. The restart_addr outputs had 4.4 ps of slack at global routing in the
 trial, the restart_valid compare 41.0 ps and the credit backlog 35.0 ps; they
 are checked at every routed stage of the grade.
 
-18.5 Results of the grade
+18.5 Flow settings of the grade
+-------------------------------
+
+The grade is built by the base flow's stages with the settings below. Each
+is unset for releases 1.0 to 1.2, which rebuild to the byte.
+
+.. table:: Settings of the grade
+
+   ======================= ================= ==============================================
+   Setting                 Grade             Purpose
+   ======================= ================= ==============================================
+   ILD_CLK_PERIOD          1111              clk's functional period in ps
+   ILD_DIE_SIZE            197.424 134.730   release 1.2's die, the core 4.32 um inside
+   ILD_KEEP_PORT_BUFFERS   1                 no repair removes a port's buffer
+   ILD_REREAD_SDC          1                 constraints read again after each estimate
+                                             and extraction from the tree on
+   ILD_HOLD_BY_CORNER      1                 hold repaired once more with the SS views
+                                             alone, then the FF views alone, after cts,
+                                             grt, drt and eco
+   ILD_HOLD_MARGINS        6 6 2 2           hold margins in ps after the tree, global
+                                             routing, detailed routing and in the routed
+                                             repair (12 12 8 16 for the releases)
+   ======================= ================= ==============================================
+
+The margins were derived from two measurements
+(``runs/2026-12-21-grade-timing-settings.rst``). The routed margins, 2 ps,
+cover the layout tool's extraction, which read hold up to 1.9 ps better
+than sign-off on release 1.1's port paths (the record of release 1.2,
+Section 2) and within 1.65 ps of it over the grade's worst 100 hold
+endpoints at FF. The margins before routing, 6 ps, add the error of the
+wire estimates: on the grade's first routed layout, timed at FF alone on
+the placement estimate, the global-route estimate and the extraction with
+the constraints read after each, the estimates read hold at most 6.5 and
+5.0 ps better than the extraction. Release 1.0's estimates erred by up to
+18.6 ps, because its constraints chose the port budgets' reference
+register before the tree, which the releases' 12 ps margins covered.
+
+18.6 Results of the grade
 -------------------------
 
 The attempts and their figures are recorded in
