@@ -34,3 +34,6 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,cell_um2,slvt_pct,reco
 2026-12-21T03:00,2026-12-20T05:33 with eco/ild_1.1.patch at 1.111 ns,sign-off slack only (grade with the timing settings),-62.6,-21850,9.0,0,0,23804,8453,16.7,runs/2026-12-21-grade-timing-settings.rst
 2026-12-21T04:13,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,finish (grade RTL without the timing settings; grade-measure 28.8 and 16.5),23.0,0,17.0,0,0,23804,8774,10.0,runs/2026-12-21-grade-timing-settings.rst
 2026-12-21T04:15,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,finish (grade RTL with the timing settings; grade-measure 29.6 and 7.4),22.3,0,7.7,0,0,23804,8660,11.6,runs/2026-12-21-grade-timing-settings.rst
+2026-12-21T03:45,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.1 layout rebuilt from ddd4c52; DEF equal),19.3,0,15.6,0,0,23804,8869,12.9,runs/2026-12-21-clean-rebuild.rst
+2026-12-21T04:45,2026-12-20T05:33,sign-off (release 1.0 layout rebuilt from ddd4c52; DEF equal),20.1,0,16.1,0,0,23804,8865,12.9,runs/2026-12-21-clean-rebuild.rst
+2026-12-21T04:45,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.2 layout rebuilt from ddd4c52; DEF equal),17.3,0,2.0,0,0,23804,8639,6.5,runs/2026-12-21-clean-rebuild.rst
