@@ -2066,7 +2066,8 @@ the capture is the gate's clock arrival. Its slack at SS is
 so only the branch latency (gate clock pin to the segment registers) and the
 logic count. A loop path from the segment registers to the head register
 pays the segment registers' lateness against the head register instead. The
-table below gives both classes at global routing with each line.
+table below gives both classes, for the trial and for the grade, with each
+line.
 
 .. table:: Enable and segment-register paths at SS, 1.111 ns
 
@@ -2074,20 +2075,31 @@ table below gives both classes at global routing with each line.
    Line                                         Enable,   Loop,     Enable,   Loop,
                                                 trial     trial     grade     grade
    ============================================ ========= ========= ========= =========
-   gate clock pin arrival                       54        54        .         .
-   gate clock pin to gated clock                28        28        .         .
-   gated branch latency                         101       101       .         .
-   segment register clock to output             59        59        .         .
-   logic to the gate enable or head register    914       1,034     .         .
-   capture clock arrival                        54        154       .         .
-   setup time                                   40        21        .         .
-   slack                                        -61       -62       .         .
+   gate clock pin arrival, launch               54        54        96        96
+   gate clock pin to gated clock                28        28        25        25
+   gated branch latency                         101       101       157       157
+   segment register clock to output             59        59        64        64
+   logic to the gate enable or head register    914       1,034     758       .
+   capture clock arrival                        54        154       87        .
+   setup time                                   40        21        45        .
+   slack                                        -61       -62       +30       +64
    ============================================ ========= ========= ========= =========
 
-The grade's columns come from its runs (Section 18.6). A gate moved later in
-the tree with its branch unchanged leaves its enable as it was and costs the
-loop paths from its registers the same time, so the gates stay where the
-tree builder puts them unless the branch latency itself is shortened.
+The trial's columns are global routing's; the grade's are the routed
+release layout timed as sign-off times it (``make grade-gates``, record
+``runs/2026-12-21-release-2.0.rst``), where the loop column gives the worst
+slack from a segment's registers to the head and count registers. In the
+grade's tree each gate hangs on the first leaf buffer after the root, as in
+the trial, and its gated branch of three buffers brings the segment
+registers to 278 ps, within 5 ps of the other registers' leaves, where the
+trial's segment registers came 29 ps after the head register. The enables
+gained 91 ps and the loop paths from the segments 126 ps against the trial,
+all of it from the shorter loop end.
+
+A gate moved later in the tree with its branch unchanged leaves its enable
+as it was and costs the loop paths from its registers the same time, so the
+gates stay where the tree builder puts them unless the branch latency itself
+is shortened.
 
 18.4 Other paths at 1.111 ns
 ----------------------------
