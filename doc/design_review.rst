@@ -448,9 +448,11 @@ open.
      - Section 18.2 adds the none case (head and count kept, room = count at
        most 32, emptied = count equal to 0) and keeps Section 5.3's accept
        and Section 5.2's entry load after the select.
-     - The equivalence of the grade's placed netlist with release 1.1's RTL
-       (make grade-function) and the grade's bench (+test=restarts +seed=5,
-       +test=workload +seed=1).
+     - The grade's bench: release 1.1's twelve runs on the grade's RTL
+       (+test=restarts +seed=5 and +test=workload +seed=1 among them),
+       100% of lines covered, in the grade's sign-off run. The proof of
+       the grade's placed netlist against release 1.1's RTL (make
+       grade-function) ended without an answer and is listed open.
    * - GR-2
      - serious
      - Grade design. A serial instruction from byte 28 of block A ending at
@@ -459,14 +461,16 @@ open.
      - Section 18.4 builds the first word for the skip and the issue cases
        and the second, merged word, from registers; the late terms choose the
        first word and enable both writes.
-     - make grade-function and the grade's bench.
+     - The grade's bench in its sign-off run (the proof against release
+       1.1's RTL ended without an answer).
    * - GR-3
      - serious
      - Grade design. The skip candidate picked by the skip target is one byte
        off: with the next entry byte at 8 the head would move to 9.
      - The skip candidate is the skip target less one, or the last byte
        present (Section 18.2's table).
-     - make grade-function and the grade's bench.
+     - The grade's bench in its sign-off run (the proof against release
+       1.1's RTL ended without an answer).
    * - GR-4
      - serious
      - Grade design. The enable path branches off before the trial's 238 ps
@@ -517,7 +521,7 @@ open.
        condition, the credit saturation and the serial decode and table
        classes were not stated.
      - Section 18.2 and 18.4 state each.
-     - make grade-function.
+     - The grade's bench in its sign-off run.
    * - GR-10
      - minor
      - Grade design. No area estimate against the band of Section 18.1: 110
@@ -530,7 +534,7 @@ open.
      - Grade design. The queue entries must keep the block's rewritable flag
        and the check against a fill in the same cycle.
      - The entries keep both as Section 8.5 gives them (Section 18.4).
-     - make grade-function.
+     - The grade's bench in its sign-off run.
 
 2. Figures found sound
 ======================
