@@ -456,7 +456,7 @@ signoff:
 	$(MAKE) -j4 $(SIGNOFF_CHECKS)
 	$(call signoff_pair,$(GRADE_SIGNOFF_CONFIG),ild-900,$(SIGNOFF_CONFIG),ild)
 	$(call signoff_pair,$(ECO_SIGNOFF_CONFIG),ild-1.1,$(REC_SIGNOFF_CONFIG),ild-1.2)
-	$(MAKE) grade-compare GRADE_SIGNOFF_RUN=build/signoff/ild-900
+	$(MAKE) grade-compare grade-compare-fails GRADE_SIGNOFF_RUN=build/signoff/ild-900
 
 # $(call signoff_pair,CONFIG,NAME,CONFIG,NAME): two sign-off runs side by
 # side, each in its own folder; both are waited for, and either failing
@@ -1076,6 +1076,20 @@ $(GRADE_MEASURE)/measure/final.done: $(GRADE_MEASURE)/final.spef $(REC_BUILD)/li
 
 grade-measure: $(GRADE_MEASURE)/measure/final.done
 
+# The comparison must fail on measures with the worst setup endpoint's
+# slack at SS moved by 5 ps
+grade-compare-fails: $(GRADE_MEASURE)/measure/final.done
+	rm -rf $(GRADE_MEASURE)/bad_case && mkdir -p $(GRADE_MEASURE)/bad_case
+	cp $(GRADE_MEASURE)/measure/final_*_setup.tsv $(GRADE_MEASURE)/measure/final_*_hold.tsv $(GRADE_MEASURE)/bad_case/
+	worst=$$(sort -t "$$(printf '\t')" -k2,2 -g $(GRADE_MEASURE)/measure/final_func_SS_setup.tsv | head -1 | cut -f1); \
+	awk -F'\t' -v worst="$$worst" '$$1 == worst { $$2 = $$2 + 5 } { print $$1 "\t" $$2 }' \
+	  $(GRADE_MEASURE)/measure/final_func_SS_setup.tsv > $(GRADE_MEASURE)/bad_case/final_func_SS_setup.tsv
+	if python3 scripts/compare_timing.py --signoff $(GRADE_SIGNOFF_RUN)/timing --measure $(GRADE_MEASURE)/bad_case/final \
+	    > $(GRADE_MEASURE)/bad_case/compare.log 2>&1; then \
+	  echo "compare_timing passed a moved slack"; exit 1; \
+	fi
+	grep '^FAIL func_SS setup' $(GRADE_MEASURE)/bad_case/compare.log
+
 # Where the segments' clock gates sit in the grade's tree: the enables' and
 # the loop's slack from the segment registers, with the clock paths, at SS
 grade-gates: $(GRADE_MEASURE)/measure/final.done
@@ -1119,7 +1133,8 @@ grade-checks: $(GRADE_BUILD)/sources.done
 	$(GRADE_MAKE) -j4 check check-routed equivalence paths
 	$(MAKE) grade-check-routed grade-scan-checks grade-count grade-power grade-measure grade-gates
 
-.PHONY: grade-sources grade-function grade-measure grade-gates grade-compare grade-check-routed grade-scan-checks \
+.PHONY: grade-sources grade-function grade-measure grade-gates grade-compare grade-compare-fails grade-check-routed \
+        grade-scan-checks \
         grade-count grade-power grade-checks
 
 # The grade's lock, design rules, bench, coverage and mutants on its own

@@ -38,7 +38,8 @@ def measured_slacks(path):
     with open(path) as handle:
         for line in handle:
             endpoint, value = line.rstrip("\n").split("\t")
-            slacks[endpoint] = float(value)
+            # an endpoint can stand once for each path group; the worst counts
+            slacks[endpoint] = min(float(value), slacks.get(endpoint, float(value)))
     return slacks
 
 
