@@ -373,3 +373,56 @@ above needs no change of floorplan, pins, clock balancing or supply for
 release 1.2; it takes the new netlist, parasitics, GDS and timing views,
 and should time its own paths to the restart_addr outputs and into the
 inputs again with them, since those arcs moved the most.
+
+13. Release 2.0, the 900 MHz grade
+==================================
+
+Release 2.0 runs clk at 900 MHz: 1.111 ns at SS in func mode, with release
+1.1's function (specification, Section 18; record
+``runs/2026-12-21-release-2.0.rst``). It is a new implementation from RTL in
+release 1.2's outline and with its pins, SRAMs and supplies, so that it takes
+release 1.2's place in the core. ``make grade-all`` builds its views into
+``build/g900`` with the targets of Section 9.
+
+For the level above, release 2.0 changes the following:
+
+.. table:: Views of release 2.0 against release 1.2
+
+   ============================== ===============================================
+   View                           Change
+   ============================== ===============================================
+   abstract (``ild.lef``)         none: the file equals release 1.2's, and
+                                  ``make grade-check-routed`` compares the
+                                  pins and outline
+   func constraints               clk at 1,111 ps, and the port budgets count
+                                  from the new layout's register nearest the
+                                  mean clock arrival (f0_bytes[102]); every
+                                  budget, the scan ports' budgets and the
+                                  crossings' bounds keep their absolute
+                                  figures, so less of the period is left
+                                  inside the block
+   shift constraints              the reference register alone
+   timing views (``ild_*.lib``)   rewritten from the new layout; the arcs of
+                                  every port are new
+   scan chain list                eight chains of 8,253 scan flops, six more
+                                  than release 1.2's (the scan's copy of the
+                                  head register), stitched anew by location
+   netlist, DEF, SPEF, GDS        new: 58,983 placed cells, 8,660.2 um2 of cells
+   power                          44.02 mW at TT under the workload at 900 MHz
+                                  against 40.08 mW (sign-off); leakage at SS
+                                  of the cells 0.727 against 0.477 mW (own
+                                  report)
+   SLVT share                     11.6% of the cells against 6.5%
+   ============================== ===============================================
+
+The level above times clk at 1.111 ns and balances its tree to the block's
+insertion delay, which the views carry as before: at an input slew of 20 ps, clk reaches its
+earliest and latest sinks at 223.0 and 254.4 ps at SS, 161.6 and 188.9 ps at
+TT and 125.2 and 150.8 ps at FF (``make grade-check-routed``), against
+release 1.2's 230.1 and 263.1 ps at SS. The port
+budgets of Section 6 are the same absolute figures, so the outside logic
+keeps its time while the block's share of the period shrinks by 139 ps. The
+level above takes the new netlist, parasitics, GDS, LEF and timing views
+and should time every port path again with them. The abstract and the
+pins are unchanged, so the floorplan, the supply and the routing over the
+block stay as for release 1.2.

@@ -2168,8 +2168,35 @@ register before the tree, which the releases' 12 ps margins covered.
 18.6 Results of the grade
 -------------------------
 
-The attempts and their figures are recorded in
-``runs/2026-12-21-grade-attempts.rst``.
+The attempts at placement are recorded in
+``runs/2026-12-21-grade-attempts.rst`` and the release in
+``runs/2026-12-21-release-2.0.rst``. The results of the grade's release
+layout, by sign-off run ild-900 of the clean build of commit 0f5ae38, are
+listed below against their targets.
+
+.. table:: Results of the grade
+
+   ============================== ================ ========================
+   Figure                         Target           Measured
+   ============================== ================ ========================
+   clk period                     1.111 ns         1.111 ns
+   setup slack, func, SS          0 ps             29.6 ps
+   hold slack, worst corner       0 ps             7.4 ps (FF)
+   clock skew at SS on clk        80 ps at most    34.8 ps
+   insertion delay at SS on clk   350 ps at most   265.6 ps
+   SLVT share                     32% at most      11.6%
+   cells and SRAMs at the start   46 +/- 0.5%      45.6% (7,852.3 um2)
+   static IR drop (estimate)      3% per rail      0.71% (5.0 mV)
+   router violations, DRC         0                0, 0
+   bench_bytes_per_cycle          32               32
+   bench_instructions_per_cycle   4                4
+   power, workload (estimate)     .                44.0 mW at TT
+   ============================== ================ ========================
+
+The skew and insertion delay are the target figures of Section 13.1
+(``make check-clock``). The release 1.1 bench passes on the grade's RTL with
+100% of its lines and 99.6% of its branches covered, and catches 28 of 30
+mutants (19 of 20 in control), the three survivors being release 1.1's.
 
 19. References
 ==============
