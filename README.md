@@ -10,11 +10,15 @@ the block's stored end-of-instruction marks from eight 256x34 SRAMs, and
 delivers up to four aligned, length-checked instructions to the decoders. A
 missing or wrong mark sends the stream through a serial length path, which
 decodes one instruction at a time, rewrites the marks and restarts the
-stream. The block is placed flat on ASAP7 at 800 MHz (1.25 ns at SS).
-Release 1.1 gives a near branch with a 66 prefix a 2-byte displacement, as
-AMD64 processors do, and was made as a functional ECO on release 1.0's
-routed layout. Release 1.2 recovers power and cell area on release 1.1's
-routed layout, with the same function, pins, outline and clock tree.
+stream. The block is placed flat on ASAP7 in two speed grades: 800 MHz
+(1.25 ns at SS, releases 1.0 to 1.2) and 900 MHz (1.111 ns at SS, release
+2.0). Release 1.1 gives a near branch with a 66 prefix a 2-byte
+displacement, as AMD64 processors do, and was made as a functional ECO on
+release 1.0's routed layout. Release 1.2 recovers power and cell area on
+release 1.1's routed layout, with the same function, pins, outline and
+clock tree. Release 2.0 is the 900 MHz grade: release 1.1's function with a
+shorter head loop, implemented anew from RTL in release 1.2's outline and
+with its pins, so that it takes release 1.2's place in the core.
 
 ![Routed cells by unit](doc/images/ild_units.png)
 
@@ -24,10 +28,15 @@ byte queue and the serial path west of the middle, the crossbar and the
 length checkers east of it, the ring node at the south edge. The
 specification (Section 12.3) gives each unit's box, and
 `doc/images/ild_routed.png` shows the routed layout with its wires.
+Release 2.0's cells by unit and routed layout, from its release build
+(`make grade-picture`), are `doc/images/ild_900_units.png` and
+`doc/images/ild_900_routed.png`: the same floorplan, with 3,132 cells in
+the scan unit around the head loop's new selection, against 1,470
+synthesized in release 1.0.
 
 ## Targets and results
 
-The specification's targets and the results of the three releases are
+The specification's targets and the results of the four releases are
 listed below. Release 1.0's column is its release run 2026-12-20T13:39 on the
 layout that `make signoff` had built from a clean checkout of commit e5d46c8.
 Release 1.1's column is run 2026-12-20T18:28 on `signoff/ild_eco.toml`, the
@@ -40,29 +49,34 @@ layouts (records `runs/2026-12-20-release-1.0.rst` and
 2026-12-21T00:47 on `signoff/ild_rec.toml`, on a build of the recovery from a
 clean checkout (record `runs/2026-12-21-release-1.2.rst`), with the
 project's own checks and power report on that layout; the last four rows
-are the recovery's own targets.
+are the recovery's own targets. Release 2.0's column is run ild-900 of the
+`make signoff SIGNOFF_ARGS=--record` build of a clean clone of commit
+0f5ae38, started 2026-12-21T05:45 (record `runs/2026-12-21-release-2.0.rst`),
+with the project's own checks on that layout; its figures are at 1.111 ns,
+and the recovery's targets do not apply to it.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 |
-|---|---|---|---|---|
-| Setup at SS, func (extracted, 5% OCV, 38 ps uncertainty) | slack >= 0 | 20.1 ps (TT 219.3, FF 299.2; shift 939 ps) | 19.3 ps (TT 218.9, FF 298.7; shift 938 ps) | 17.3 ps (TT 213.9, FF 300.1; shift 939 ps) |
-| Hold, both modes, SS, TT and FF | slack >= 0 | 16.1 ps (FF; SS 41.1, TT 26.1) | 15.6 ps (FF; SS 41.1, TT 26.1) | 2.0 ps (FF; SS 10.3, TT 6.5) |
-| Throughput | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle |
-| Latency, west to east | at most 10 cycles, fixed | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch |
-| Skew, insertion delay at SS on clk (specification 13.1, `make check-clock`) | 80 ps, 350 ps | 37.0 ps, 274.8 ps | 37.0 ps, 274.8 ps | 36.4 ps, 274.7 ps |
-| SLVT share | at most 32% of cells | 12.9% | 12.9% | 6.5% |
-| Size | about 50,000 instances, bar 75,000 | 52,599 cells synthesized, 8,253 registers; 64,241 placed | 64,280 placed (39 ECO gates); the patched RTL synthesizes to 48,183 | 62,045 placed (2,235 buffers fewer) |
-| Outline | rectangle 1.5:1, 46% start | 197.424 x 134.730 um (26,599 um2), 1.497:1, 45.9% at the start, 49.8% routed | unchanged, 49.9% routed | unchanged, 48.9% routed |
-| Pins | west fetch, fills, restart; east slots, credits; south ring | every bus on its edge in bit order (pin table in the integration notes) | unchanged (abstract equal to release 1.0's) | unchanged (abstract equal to release 1.1's) |
-| Static IR drop per rail | 3% | 0.63%, 4.4 mV (estimate: SRAM power estimated) | 0.63%, 4.4 mV (estimate) | 0.63%, 4.4 mV (estimate) |
-| Manufacturability rules | trunks M6/M7, padding, every fourth M7 track empty | held in the routed database, reserved tracks open in the abstract (own reports) | held, the three new AND4 gates padded | held, every pin-dense cell padded, no shape on a reserved M7 track |
-| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | 99.8% of lines, 99.3% of branches | release 1.1's bench and RTL |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 in control (28 of 30 with the CONFIG timing case) | 28 of 30, 19 of 20 in control (on the patched RTL) | 28 of 30, 19 of 20 in control (release 1.1's bench) |
-| Scan flush, reset state | every chain, no unknown control output | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known |
-| Delay buffers of the hold repairs (`make rec-count`) | release 1.2: at least 1,000 removed | not counted | 2,821 | 586 (2,235 removed) |
-| Cell area | release 1.2: at most 8,796 um2 | 8,865.5 um2 | 8,868.98 um2 | 8,638.94 um2 |
-| Leakage at SS of the cells, own report (`make rec-power`) | release 1.2: 40% below release 1.1 | 0.801 mW (1.832 with the SRAMs) | 0.800 mW (1.831 with the SRAMs) | 0.477 mW, 40.4% lower (1.508 with the SRAMs, 17.6% lower) |
-| Power at TT under the workload (sign-off) | release 1.2: below release 1.1 | 40.23 mW | 40.23 mW | 40.08 mW |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 |
+|---|---|---|---|---|---|
+| clk period at SS | 1.25 ns; 1.111 ns for the 900 MHz grade | 1.25 ns | 1.25 ns | 1.25 ns | 1.111 ns |
+| Setup at SS, func (extracted, 5% OCV, 38 ps uncertainty) | slack >= 0 | 20.1 ps (TT 219.3, FF 299.2; shift 939 ps) | 19.3 ps (TT 218.9, FF 298.7; shift 938 ps) | 17.3 ps (TT 213.9, FF 300.1; shift 939 ps) | 29.6 ps at 1.111 ns (TT 174.3, FF 217.7; shift 946 ps) |
+| Hold, both modes, SS, TT and FF | slack >= 0 | 16.1 ps (FF; SS 41.1, TT 26.1) | 15.6 ps (FF; SS 41.1, TT 26.1) | 2.0 ps (FF; SS 10.3, TT 6.5) | 7.4 ps (FF; SS 21.1, TT 13.7) |
+| Throughput | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle (28.8 GB/s at 900 MHz) |
+| Latency, west to east | at most 10 cycles, fixed | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch |
+| Skew, insertion delay at SS on clk (specification 13.1, `make check-clock`) | 80 ps, 350 ps | 37.0 ps, 274.8 ps | 37.0 ps, 274.8 ps | 36.4 ps, 274.7 ps | 34.8 ps, 265.6 ps |
+| SLVT share | at most 32% of cells | 12.9% | 12.9% | 6.5% | 11.6% |
+| Size | about 50,000 instances, bar 75,000 | 52,599 cells synthesized, 8,253 registers; 64,241 placed | 64,280 placed (39 ECO gates); the patched RTL synthesizes to 48,183 | 62,045 placed (2,235 buffers fewer) | 50,076 cells synthesized, 8,259 registers; 58,983 placed |
+| Outline | rectangle 1.5:1, 46% start | 197.424 x 134.730 um (26,599 um2), 1.497:1, 45.9% at the start, 49.8% routed | unchanged, 49.9% routed | unchanged, 48.9% routed | unchanged (release 1.2's die fixed), 45.6% at the start, 49.0% routed |
+| Pins | west fetch, fills, restart; east slots, credits; south ring | every bus on its edge in bit order (pin table in the integration notes) | unchanged (abstract equal to release 1.0's) | unchanged (abstract equal to release 1.1's) | unchanged (abstract pins, outline and reserved tracks equal to release 1.2's) |
+| Static IR drop per rail | 3% | 0.63%, 4.4 mV (estimate: SRAM power estimated) | 0.63%, 4.4 mV (estimate) | 0.63%, 4.4 mV (estimate) | 0.71%, 5.0 mV (estimate) |
+| Manufacturability rules | trunks M6/M7, padding, every fourth M7 track empty | held in the routed database, reserved tracks open in the abstract (own reports) | held, the three new AND4 gates padded | held, every pin-dense cell padded, no shape on a reserved M7 track | held, 55 trunk nets on M6/M7, no shape on a reserved M7 track, every pin-dense cell padded |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | 99.8% of lines, 99.3% of branches | release 1.1's bench and RTL | 100.0% of lines, 99.6% of branches (grade's RTL) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 in control (28 of 30 with the CONFIG timing case) | 28 of 30, 19 of 20 in control (on the patched RTL) | 28 of 30, 19 of 20 in control (release 1.1's bench) | 28 of 30, 19 of 20 in control (grade's RTL) |
+| Scan flush, reset state | every chain, no unknown control output | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known |
+| Delay buffers of the hold repairs (`make rec-count`) | release 1.2: at least 1,000 removed | not counted | 2,821 | 586 (2,235 removed) | 1,780 (`make grade-count`; a new implementation) |
+| Cell area | release 1.2: at most 8,796 um2 | 8,865.5 um2 | 8,868.98 um2 | 8,638.94 um2 | 8,660.24 um2 |
+| Leakage at SS of the cells, own report (`make rec-power`) | release 1.2: 40% below release 1.1 | 0.801 mW (1.832 with the SRAMs) | 0.800 mW (1.831 with the SRAMs) | 0.477 mW, 40.4% lower (1.508 with the SRAMs, 17.6% lower) | 0.727 mW (`make grade-power`; 1.759 with the SRAMs) |
+| Power at TT under the workload (sign-off) | release 1.2: below release 1.1 | 40.23 mW | 40.23 mW | 40.08 mW | 44.02 mW at 900 MHz |
 
 ## Status
 
@@ -71,10 +85,21 @@ SIGNOFF PASS with the release bars, and it rebuilds to the byte from the
 current sources (`make all`). Release 1.1 is **signed off**: run 2026-12-20T19:01
 gave SIGNOFF PASS with the release bars on the ECO's configuration
 (`signoff/ild_eco.toml`), with nothing open, and it rebuilds to the byte
-(`make eco`). Release 1.2 is **signed off**: run 2026-12-21T00:58 gave SIGNOFF PASS with the release bars on the recovery's configuration (`signoff/ild_rec.toml`), with nothing open. The RTL of release 1.0 is frozen
+(`make eco`). Release 1.2 is **signed off**: run 2026-12-21T00:58 gave
+SIGNOFF PASS with the release bars on the recovery's configuration
+(`signoff/ild_rec.toml`), with nothing open. A clean rebuild of the three
+releases from main's head on 2026-12-21 gave their final DEFs to the byte,
+passed every project check and signed each off again
+(`runs/2026-12-21-clean-rebuild.rst`). Release 2.0, the 900 MHz grade, is
+**signed off** at 1.111 ns: run 2026-12-21T06:34 gave
+SIGNOFF PASS with the release bars on its configuration
+(`signoff/ild_900.toml`), with nothing open, on the layout of the clean
+`make signoff` build of commit 0f5ae38 (`runs/2026-12-21-release-2.0.rst`). The RTL of release 1.0 is frozen
 (specification, Section 17.1); release 1.1's change stands only in the
-patch `eco/ild_1.1.patch`, which `make eco` applies to a copy, and release
-1.2 changes only cells and wires. The testbench is locked with the RTL, so
+patch `eco/ild_1.1.patch`, which `make eco` applies to a copy, release
+1.2 changes only cells and wires, and release 2.0's RTL change stands only
+in `grade/ild_900.patch`, which `make grade-all` applies to a copy of
+release 1.1's patched sources. The testbench is locked with the RTL, so
 open items stand in `tb/pending` (a row narrower than the locked `*`), and
 `signoff/pending` must not exist beside it; `tb/pending` is absent, since
 nothing is open. The block is flat, with no hardened partition, so flat
@@ -82,12 +107,23 @@ timing across a hierarchy does not apply.
 
 Known weaknesses, none of which fails a check:
 
-- Setup at SS has about 20 ps of margin. In release 1.0 it lies on the
-  head loop's paths into the serial path's queue and on the byte queue's
-  clock gate enables, whose clock arrives about 175 ps before that of the
-  registers that start them. Release 1.1 adds to these the paths from slot
-  1's length decoder through its new gates to the credit counter (10.1 ps in
-  the flow's own timing).
+- Setup at SS has about 20 ps of margin at 800 MHz. In release 1.0 it lies
+  on the head loop's paths into the serial path's queue and on the byte
+  queue's clock gate enables, whose clock arrives about 175 ps before that
+  of the registers that start them. Release 1.1 adds to these the paths from
+  slot 1's length decoder through its new gates to the credit counter
+  (10.1 ps in the flow's own timing). Release 2.0 shortens the head loop's
+  end and has 29.6 ps at 900 MHz, on the same gate enables.
+- Release 2.0's clean `make signoff` stopped at its check step, when one
+  check's simulator build was killed by a mistaken command from another
+  work tree; that check was completed in the same build and the four
+  sign-off runs started by hand with the recipe's commands (record
+  `runs/2026-12-21-release-2.0.rst`, Section 2).
+- Release 2.0's hold at FF is 7.4 ps, the least of the releases, by its
+  smaller repair margins (specification, Section 18.5). Its function rests
+  on release 1.1's bench on its RTL; the proof of its netlist against
+  release 1.1's RTL ended without an answer, while each netlist is proved
+  against its own RTL.
 - The SRAMs' power (their Liberty view's power under the workload, plus an
   estimated 1.2 mW each) is an estimate, and their Liberty view is typical
   only, so the IR drop, the power and the timing through them are estimates.
@@ -112,18 +148,22 @@ Known weaknesses, none of which fails a check:
 ## Releases
 
 | Release | Sources signed off | Run | Verdict | Open |
-|---|---|---|---|---|
+|---|---|---|---|---|---|
 | 1.0 | commit e5d46c8, with the documents of commit 3e3f259 | 2026-12-20T13:39 (`--release`) on the clean rebuild of run 2026-12-20T12:52 | SIGNOFF PASS | nothing in `signoff/pending`; the known weaknesses above |
 | 1.1 | commit f649dd9 (ECO on release 1.0's layout) | run 2026-12-20T19:01 (`--release`, `signoff/ild_eco.toml`) on the clean rebuild of run 2026-12-20T18:28 | SIGNOFF PASS | nothing in `signoff/pending`; the known weaknesses above |
 | 1.2 | commit 752ad16 (recovery on release 1.1's layout) | run 2026-12-21T00:58 (`--release`, `signoff/ild_rec.toml`) on the build of run 2026-12-21T00:47 | SIGNOFF PASS | nothing in `tb/pending`; the known weaknesses above |
+| 2.0 | commit 0f5ae38 (the 900 MHz grade, from RTL, in release 1.2's outline and pins) | run 2026-12-21T06:34 (`--release`, `signoff/ild_900.toml`) on the build of run 2026-12-21T05:45 | SIGNOFF PASS | nothing in `tb/pending`; the known weaknesses above |
 
-A clean checkout of commit cf0d254 rebuilt release 1.0's layout to the
+A clean checkout of main's head on 2026-12-21 (commit ddd4c52) rebuilt
+releases 1.0, 1.1 and 1.2 to the byte and signed each off again
+(`runs/2026-12-21-clean-rebuild.rst`), and a clean checkout of commit
+0f5ae38 rebuilt them again with release 2.0 (`runs/2026-12-21-release-2.0.rst`).
+Before that, a clean checkout of commit cf0d254 rebuilt release 1.0's layout to the
 byte and release 1.1's on it, and release 1.2's recovery was redone in that
 build at commit 752ad16 from its resize step (records
 `runs/2026-12-20-release-1.0.rst`, `runs/2026-12-20-release-1.1.rst`,
 `runs/2026-12-21-release-1.2.rst`), and the integration notes
-(`doc/integration.rst`) list the hand-off views and what releases 1.1 and
-1.2 change in them.
+(`doc/integration.rst`) list the hand-off views and what releases 1.1, 1.2 and 2.0 change in them.
 
 ## Tools
 
@@ -143,8 +183,9 @@ It makes the patched sources of releases 1.1 and 2.0 and the layout rules
 first, then runs the five jobs of the next table side by side, each with
 its own build and sign-off folders and a fixed thread count, 14 threads in
 all. `make ci` prints each job's log when that job ends, and fails when
-any job fails. `.ci/run` on a clean clone took 14.6 minutes, the grade's
-bench and release 1.0's flow being the longest jobs (14.5 and 14.4
+any job fails. `.ci/run` on a clean clone of commit 27ade09 with an empty
+HOME took 12.3 minutes, while two sign-off runs went on beside it; the
+grade's flow and release 1.0's flow were the longest jobs (12.2 and 12.1
 minutes).
 
 | Job | Threads | What it runs |
@@ -157,10 +198,12 @@ minutes).
 
 `make signoff` rebuilds every result from a clean checkout, from synthesis to
 the GDS and the hand-off views of release 1.0, then release 1.1's ECO on
-that layout and release 1.2's recovery on release 1.1's, runs the
-project's own checks on the three layouts, and then a whole run of the
-sign-off command on each configuration, the three side by side (about
-two and a half hours).
+that layout, release 1.2's recovery on release 1.1's and release 2.0 from
+its own synthesis, runs the project's own checks on the four layouts, and
+then a whole run of the sign-off command on each configuration, two side by
+side (release 2.0 with release 1.0, then releases 1.1 and 1.2), and last
+compares release 2.0's worst endpoints with the project's own timing of it
+(`make grade-compare`).
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves
 the figures.
 
@@ -185,6 +228,18 @@ write the project's own power report of each release under the workload's
 activity, and `make power-fails` shows the activity step failing on a dump
 without the design.
 
+`make grade-all` builds release 2.0 in `build/g900`: it applies
+`grade/ild_900.patch` to a copy of release 1.1's patched sources and runs
+the base flow's stages on it with clk at 1,111 ps, release 1.2's die and the
+grade's timing settings (specification, Section 18.5). Any base-flow target
+runs on the grade as `make grade-TARGET`. `make grade-checks` runs the
+grade's own checks one after another: the floorplan and routed-design
+checks, the abstract compare against release 1.2's, equivalence with its
+RTL, the scan runs, the delay-buffer count, the own power report, and the
+timing of the routed layout one corner and mode a session as sign-off does
+(`grade-measure`), with the clock gates' paths (`grade-gates`).
+`make grade-picture` draws its cells by unit and its routed layout.
+
 Other targets: `make all` (GDS in `build/ild/final.gds`, the final netlist,
 DEF and SPEF, and in `build/ild/views/` the LEF, the constraints of both
 modes, a Liberty view for each of SS, TT and FF and the scan chain list; the
@@ -207,7 +262,8 @@ inputs changes. The whole flow takes about four minutes at 8 threads.
 | `flow/`, `scripts/` | layout scripts, one per stage, and the project's own checks |
 | `eco/` | release 1.1: source patch and the ECO's scripts |
 | `recovery/` | release 1.2: the power and area recovery's scripts |
+| `grade/` | release 2.0: the 900 MHz grade's source patch and its design description's generator |
 | `tools/` | tool-specific scripts and command lines |
-| `signoff/` | sign-off configurations of the three releases, locked limits |
+| `signoff/` | sign-off configurations of the four releases, locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
