@@ -36,9 +36,10 @@ The faults REC-1 to REC-5 concern the power and area recovery of release
 1.0 and 1.1 rebuild to the byte. Each was settled before the recovery's
 first run.
 
-The 900 MHz speed grade of release 2.0 was reviewed twice. Its work order
-was reviewed against the constraints, the floorplan, the bench and CI before
-any work, and its faults are SG-1 to SG-8. The grade's head loop, refill
+The 900 MHz speed grade of release 2.0 was reviewed twice. Its plan (the
+period, the outline, the bench and CI) was reviewed against the
+constraints, the floorplan, the bench and CI before any work, and its
+faults are SG-1 to SG-8. The grade's head loop, refill
 accept and clock-gate enable design (spec Section 18) was reviewed once
 before its RTL was written, from the requirements, the changed sections and
 the trial's failing paths, with concrete cases of the selection against
