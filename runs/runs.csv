@@ -40,3 +40,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,cell_um2,slvt_pct,reco
 2026-12-21T05:45,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,sign-off (release 2.0; clean make signoff build of 0f5ae38),29.6,0,7.4,0,0,23804,8660,11.6,runs/2026-12-21-release-2.0.rst
 2026-12-21T05:47,2026-12-20T05:33,sign-off (release 1.0 layout rebuilt from 0f5ae38; DEF equal),20.1,0,16.1,0,0,23804,8865,12.9,runs/2026-12-21-release-2.0.rst
 2026-12-21T06:23,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.1 layout rebuilt from 0f5ae38; DEF equal),19.3,0,15.6,0,0,23804,8869,12.9,runs/2026-12-21-release-2.0.rst
+2026-12-21T06:34,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.2 recovery rebuilt from 0f5ae38; DEF equal),17.3,0,2.0,0,0,23804,8639,6.5,runs/2026-12-21-release-2.0.rst
+2026-12-21T06:34,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,sign-off --release (release 2.0; layout of run 05:45),29.6,0,7.4,0,0,23804,8660,11.6,runs/2026-12-21-release-2.0.rst

@@ -44,3 +44,18 @@ ild-1.2,setup_slack_ns,0.017328
 ild-1.2,synth_cells,48183
 ild-1.2,timed_endpoints,35298
 ild-1.2,wire_length_um,536727
+ild-900,bench_bytes_per_cycle,32
+ild-900,bench_instructions_per_cycle,4
+ild-900,cell_area_um2,8660.24
+ild-900,core_area_um2,23803.8
+ild-900,die_area_um2,26598.9
+ild-900,excepted_endpoints,404
+ild-900,exceptions,10
+ild-900,hold_slack_ns,0.007368
+ild-900,max_delays_ns,1.25
+ild-900,period_ns,1.111
+ild-900,power_mw,44.0152
+ild-900,setup_slack_ns,0.029617
+ild-900,synth_cells,50076
+ild-900,timed_endpoints,35322
+ild-900,wire_length_um,506463
