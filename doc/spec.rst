@@ -2198,7 +2198,276 @@ The skew and insertion delay are the target figures of Section 13.1
 100% of its lines and 99.6% of its branches covered, and catches 28 of 30
 mutants (19 of 20 in control), the three survivors being release 1.1's.
 
-19. References
+19. Spare cells (release 2.1)
+=============================
+
+19.1 Purpose
+------------
+
+Release 2.1 is the grade's tape-out base. It has release 2.0's function,
+RTL, bench, constraints, pins, outline and targets (Section 18), and is
+implemented again with clusters of spare cells spread over the logic, so
+that a fix found after tape-out can be made in the metal and via layers
+alone: a spare's tie is cut and its pins are joined to the logic by new
+wires, while every cell, tap and fill cell keeps its master and its place.
+Section 19.9 gives the steps of such a fix and the sign-off configuration it
+gets. Releases 1.0 to 2.0 hold no spare cells.
+
+19.2 Count
+----------
+
+The spare cells take between 1% and 2% of release 2.0's cell area of
+8,660.24 um2, so 87 to 173 um2. Within that band their count is set by the
+distance of Section 19.4, and it is checked against the block's own changes
+in the table below. The grade's changes are counted as the difference of
+synthesized cells between release 1.1's RTL and the grade's, by unit.
+
+.. table:: The block's changes and the spares that they would take
+
+   ================================ ============================================ ===================================
+   Change                           Gates                                        Spares that would serve it
+   ================================ ============================================ ===================================
+   release 1.1, all                 39 gates in five decoders, none removed      2% of the 954 spare gates
+   release 1.1, slot checker 3      12 gates in one place: NOR3, AND4, two       the nearest two clusters: four
+                                    AND3, OR2, two INV, four AND2, NAND2         four-input ANDs (an AND3 is an
+                                                                                 AND4 with an input on the tie-high),
+                                                                                 four AND2, four INV, two OR2, two
+                                                                                 NAND2, two NOR4 (a NOR3 leaves an
+                                                                                 input on its tie-low)
+   release 2.0, credit count        21 cells more in the top level               36 gates in the nearest two
+   select (Section 18.4)                                                         clusters
+   release 2.0, head copy           6 flops in the scan unit                     the flops of three clusters
+   (Section 18.2)
+   release 2.0, head-loop selects   1,914 cells more in the scan unit            none: a change of this size needs
+   (Section 18.2)                                                                new masks
+   ================================ ============================================ ===================================
+
+The 53 clusters of Section 19.4 hold 954 gates and 106 flops, about 24
+times release 1.1's change by count, so the count follows from the reach and
+not from the number of gates that one fix takes. Each cluster holds what the
+largest single-place change of the block's history took, release 1.1's
+slot checker 3 edit, in the nearest two clusters.
+
+19.3 Mix
+--------
+
+Every cluster holds the same cells, all of the kit's RVT flavor (Section
+19.7). The kinds come from the functions of the grade's netlist and from
+release 1.1's change; the counts follow from the table.
+
+.. table:: Cells of one cluster
+
+   ============ ============= ===== ==========================================================
+   Kind         Cell          Count Reason
+   ============ ============= ===== ==========================================================
+   inverter     INVx2         2     the netlist's most common gate after the flops (6,794);
+                                    a fix's input or output polarity; release 1.1 used 4
+   buffer       BUFx2         1     drives a fix's net over the reach of Section 19.4, or
+                                    delays a hold fix
+   AND2         AND2x2        2     release 1.1's most used gate (11 of 39)
+   AND4         AND4x1        2     an AND3 (6 of 39 in release 1.1) or AND4 (3 of 39)
+   OR2          OR2x2         2     release 1.1's second most used gate (8 of 39)
+   OR4          OR4x1         1     an OR3 or OR4; the netlist holds 1,949 OR4 and 395 OR3
+   NAND2        NAND2x1       1     4 of 39 in release 1.1
+   NAND4        NAND4xp75     1     a three- or four-input NAND
+   NOR2         NOR2x1        1     1,773 in the netlist
+   NOR4         NOR4xp75      1     a NOR3 (3 of 39 in release 1.1) or NOR4
+   AOI22        AOI22x1       1     with an inverter, the AND-OR functions that make up most
+                                    of the netlist (AO332, AO32, AO222, AO221: 16,348 cells),
+                                    and with an input on a tie, an AOI21 or NAND2
+   OAI22        OAI22x1       1     the OR-AND functions in the same way (1,415 OAI22 in the
+                                    netlist)
+   XOR2         XOR2x2        1     compares and parity (132 XOR2 in the netlist)
+   XNOR2        XNOR2x2       1     the same (97 XNOR2)
+   scan flop    SDFHx1        2     the design's own scan flop (its 8,253 flops are SDFHx1
+                                    after the scan swap); a register fix such as the
+                                    grade's six-bit head copy takes three clusters' flops
+   tie-high     TIEHIx1       1     a spare tie: a fix puts an unused AND or NAND input on it
+   tie-low      TIELOx1       4     the ties of the cluster's 53 inputs, 16 each at most
+   ============ ============= ===== ==========================================================
+
+A cluster holds 25 cells of 2.99 um2: gates 2.04 um2, flops 0.73 um2, ties
+0.22 um2. The kit's only four-input NAND and NOR cells, NAND4xp75 and
+NOR4xp75, belong to the class that the flow bars from synthesis and repair to ease
+routing (``flow/libraries.tcl``). A spare is placed by the spare stage, not
+chosen by a tool, and its pins are routed and checked like any other
+cell's.
+
+19.4 Placement
+--------------
+
+**Reach.** A fix that takes a spare adds a wire from the logic to the spare
+and one back. For a spare at a Manhattan distance of L um, each leg is an RC
+line of L um driven by an x2 output, so the added delay at SS is
+
+   delta(L) = (R_logic + R_spare) * c * L + r * c * L * L
+
+with R_logic = R_spare = 3.3 kohm (the x2 RVT cells' delay slope at SS,
+3.2 to 3.3 ps/fF in the kit's tables), c = 0.173 fF/um and r = 0.0323
+kohm/um (the kit's signal wire estimate), so delta(L) = 1.14 L + 0.0056 L2
+ps. The block's budget for that wire is 25 ps at SS, 2.3% of the 1.111 ns
+period, which a fix on a path with that much slack beside its own gates'
+delay keeps; the grade's worst setup slack at SS was 29.6 ps. delta(20) is
+25.1 ps, so the specification bounds the distance from any standard cell of
+the logic to the nearest spare of each kind at 20 um.
+
+**Grid.** The clusters stand on a staggered grid: lattice points 15 um apart
+in y and 30 um in x, every other row shifted by 15 um, so that each point
+serves a diamond of Manhattan radius 15 um around it and the diamonds tile
+the core. The lattice reaches one point beyond the core on each side. The
+5 um between the radius and the bound leave room for the spread of a
+cluster (up to 2.5 um from its anchor to its farthest cell), for the
+anchor's distance from its point and for legalization. On the grade's
+stitched placement a radius of 14 um gave 61 clusters and 182.3 um2, over
+the 2% bar; 16 um gave 49 clusters and a largest distance of 19.25 um after
+legalization, 0.75 um under the bound; 15 um gave 53 clusters, 158.41 um2
+(1.83%), and 18.7 um (``runs/2026-12-21-spare-design.rst``).
+
+**Density.** Each logic cell of the stitched database belongs to the
+diamond of its nearest point; each port but the clocks counts as one
+BUFx2, since legalization gives it a buffer beside its pin. A point whose
+diamond holds 100 cells or more gets a cluster; a point with fewer gets one
+only if one of its cells lies more than 16 um from every cluster so far, the
+fullest such points first. The clusters therefore lie where the logic lies,
+most of them over the crossbar and the length checkers, and none over the
+SRAMs.
+
+**Anchor and keep-outs.** A cluster's anchor is the logic cell nearest to
+its point that stands at least 3 um from every keep-out: the SRAMs with
+their 1 um halos, and the channels between them with their soft blockages
+(Section 12.2), each channel reaching the core's edge, since the rows between
+the SRAMs' outer edges and the core's edge are reached only through it. The
+cluster's cells are set in three rows around the anchor, widest first, and
+legalized with the design.
+
+**Cells in the channels.** Legalization may put port and repair buffers
+into the channels (Section 12.2), where no spare may stand. Those cells are
+bounded instead by 20 um plus the channel's depth of 44 um, so 64 um.
+
+**Stage.** The spare stage stands between the scan stitch and legalization.
+The stitch takes every scan flop it finds, so spares made before it would
+join the chains; made after it, they are legalized with the design, and the
+clock tree and hold stages see them. Release 2.1 starts from release 2.0's
+stitched database, whose inputs are the same.
+
+19.5 Ties, clock and holds
+--------------------------
+
+* Every spare data, scan-in and scan-enable input is tied to a tie-low cell
+  of its own cluster, at most 16 inputs on one tie. The kit's Liberty gives
+  the tie cells no fanout, capacitance or transition limit (their output has
+  no timing arc); 16 inputs of about 0.55 fF and the cluster's short wires
+  hold about 10 fF, under the smallest max_capacitance of the kit's x1
+  outputs, 92 fF.
+* No spare output is connected, the tie-high's included.
+* A spare flop's clock pin is on clk, as a sink of the ungated tree: it is
+  joined to the clk port's net before the tree is built. A register clock
+  pin without a clock would make check_setup report an unclocked pin, which
+  fails the floorplan check's constraints verdict, the early run and
+  sign-off's constrained check. The spare flops are in no scan chain.
+* Spare gates, ties and tie nets are dont_touch, so that no repair sizes,
+  buffers or removes them. Spare flops are left free of it, since the clock
+  tree builder stops on a dont_touch register (the sign-off command's notes
+  on ECOs).
+* dont_touch does not hold a cell's place, and the tree and hold stages run
+  detailed placement again, so legalization fixes the spares in place
+  (FIRM) once it has placed them, and the spare list is written from the
+  final database.
+
+19.6 Names and the spare list
+-----------------------------
+
+Spare cells are named ``spare_cNN_KIND_I`` (cluster NN from 00, kind as in
+Section 19.3, index I), and their tie nets ``spare_cNN_tielo_I_net``, so
+that scripts and a sign-off [frozen] except find them by name. The flow
+writes the spare list (instance, kind, cluster, cell, place, orientation,
+status) from the final database into ``spares.txt`` of the build, and the
+spare stage writes its plan (each lattice point, its logic cells, its
+anchor) into ``spare_plan.txt``. The integration notes give the kinds and
+counts in a table.
+
+19.7 Threshold voltage and drive
+--------------------------------
+
+The spares are RVT, as 78% of the grade's logic cells are (46,079 of
+58,983 in release 2.0). The 53 clusters leak
+2.1 uW at SS by the kit's tables, 0.3% of the grade's cell leakage at SS of
+0.727 mW; as LVT they would leak 14.6 uW and as SLVT 93 uW. An RVT gate is
+about 7 ps slower at SS than its LVT twin, which a fix on a tight path
+budgets with the wire of Section 19.4. The gates have the drives of the
+netlist's common cells (x1 and x2); a fix that needs more drive uses the
+spare buffer. The SLVT share falls slightly with the spares counted, and
+stays within 32%.
+
+19.8 Manufacturability and checks
+---------------------------------
+
+The spares keep the three rules of Section 13.2: AND4x1, OR4x1, NAND4xp75,
+NOR4xp75, AOI22x1, OAI22x1 and SDFHx1 have five or more signal pins and are
+padded like every such cell, and the tie nets run inside their clusters on
+the lower layers, so nothing lies on a reserved M7 track; exit criterion B
+judges them with the design.
+
+``make spare-check`` reads the routed database and judges, by the figures
+of this section:
+
+* count and area: 53 clusters numbered from 00 without gaps, each spare of
+  the mix by name and cell, 87 to 173 um2 in all;
+* the mix of each cluster;
+* ties: every spare input but a flop's clock pin on a tie-low of its own
+  cluster, 16 inputs at most on a tie, no other cell on a tie net;
+* outputs: no spare output connected;
+* flops: clock pin on clk's ungated tree (traced to the clk port through
+  buffers and inverters, no clock gate), scan input tied, output open, so in
+  no chain;
+* places: every spare fixed, none in an SRAM halo or a channel;
+* dont_touch on gates and ties, none on flops;
+* distance: the largest Manhattan distance between cell centres from a logic
+  cell outside the channels to the nearest spare of each kind, at most 20
+  um, and from a cell in a channel, at most 64 um.
+
+The check fails on three bad databases: a spare input untied, a spare
+flop's clock pin open and a cluster removed. In CI it runs on the legalized
+database. Both scan chain counts take the spare flops apart: the floorplan
+check's scan chains verdict (no spare flop in a chain, every other scan
+flop in one) and the views check's chain total against the netlist's scan
+flops, each with a bad case that renames a spare flop into a scan flop.
+
+19.9 A fix in metal alone
+-------------------------
+
+A later fix keeps every cell and its place, fill and taps included, and
+changes only wires and vias: M1 routing to M7 and the vias between them, the
+grid on M8 and M9 unchanged. Its steps, on release 2.1's final database:
+
+1. The changed function is found as release 1.1's was (Section 17 and
+   ``eco/``): the new RTL is synthesized and the changed nets and gates are
+   found in the released netlist.
+2. Each new gate is mapped to a spare of its kind in the nearest cluster
+   (the spare list); an AND3 is an AND4 with one input moved to the
+   cluster's tie-high, a NOR3 a NOR4 with one input left on its tie-low.
+3. In the database: the used spares' inputs are disconnected from their tie
+   nets (dont_touch of those nets and cells is cleared first) and connected
+   to the fix's nets, the outputs are connected to the loads, and the logic
+   pins that the fix drives anew are disconnected from their old nets. A
+   spare flop's clock pin is already on the tree, so a register fix joins
+   only its data pin (and keeps its scan-enable and scan-in on the tie).
+4. Incremental global routing, the wires of every touched net destroyed,
+   incremental detailed routing, then extraction and timing at every
+   corner. No cell may be resized or added; a timing miss is mended by
+   another spare (the buffer) or by rerouting.
+5. Sign-off in a configuration of its own, with [frozen] start on release
+   2.1's final DEF and keep = ["base_layers", "ports", "pins", "pin_order",
+   "outline"] (the sign-off command's notes on logic, frozen): base_layers
+   holds the same cells in the same places, fill too, so only metal and
+   vias differ.
+
+19.10 Results
+-------------
+
+.. (filled from the release run)
+
+20. References
 ==============
 
 The following documents are cited by title and section.
