@@ -74,13 +74,31 @@ ifneq ($(ILD_HOLD_MARGINS),)
 export ILD_HOLD_MARGINS
 endif
 
-.PHONY: all synth rules floorplan pdn scan_swap place scan_stitch legalize timing netlist \
+# Release 2.1's spare cells: with ILD_SPARES=1 a spare stage (flow/spares.tcl)
+# stands between the scan stitch and legalization, started from the stitched
+# database SPARE_START, and SYNTH_BUILD names the build that holds the
+# synthesized netlist, its stages and the RTL copy. Unset, legalization
+# starts from the build's own stitched database as before.
+ILD_SPARES  ?=
+SPARE_START ?= $(BUILD)/scan_stitch.odb
+SYNTH_BUILD ?= $(BUILD)
+ifneq ($(filter-out 0 1,$(ILD_SPARES)),)
+$(error ILD_SPARES must be 0 or 1, not '$(ILD_SPARES)')
+endif
+ifeq ($(ILD_SPARES),1)
+export ILD_SPARES
+legalize_start := $(BUILD)/spares.odb
+else
+legalize_start := $(BUILD)/scan_stitch.odb
+endif
+
+.PHONY: all synth rules floorplan pdn scan_swap place scan_stitch spares legalize timing netlist \
         cts grt drt eco finish gds views \
         restart check check-fails equivalence equivalence-placed early paths ci-flow clean-flow FORCE
 .SECONDEXPANSION:
 .SECONDARY:
 
-all: gds views netlist
+all: gds views netlist $(if $(filter 1,$(ILD_SPARES)),$(BUILD)/spares.txt)
 
 # =============================================================================
 # Stage inputs
@@ -105,7 +123,8 @@ pdn_inputs         := flow/pdn.tcl flow/libraries.tcl $(BUILD)/floorplan.odb $(R
 scan_swap_inputs   := flow/scan_swap.tcl flow/libraries.tcl $(BUILD)/pdn.odb
 place_inputs       := flow/place.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/scan_swap.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
 scan_stitch_inputs := flow/scan_stitch.tcl flow/libraries.tcl $(BUILD)/place.odb
-legalize_inputs    := flow/legalize.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/scan_stitch.odb $(RULES)/padding.tcl $(RULES)/layers.tcl
+spares_inputs      := flow/spares.tcl flow/libraries.tcl $(SPARE_START)
+legalize_inputs    := flow/legalize.tcl flow/libraries.tcl $(SDC_IN) $(legalize_start) $(RULES)/padding.tcl $(RULES)/layers.tcl
 timing_inputs      := flow/timing.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/legalize.odb $(RULES)/layers.tcl
 hold_inputs        := flow/hold_corner.tcl flow/settings.tcl tools/layout/extraction.tcl tools/layout/eco.tcl
 cts_inputs         := flow/cts.tcl tools/layout/cts.tcl flow/corners.tcl $(hold_inputs) $(SDC_IN) $(BUILD)/legalize.odb \
@@ -127,7 +146,7 @@ views_inputs       := flow/views.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/final
 
 # Static pattern rules: an implicit rule may serve only once in a chain, and
 # each stage's stamp leads through other stamps.
-STAGES := synth floorplan pdn scan_swap place scan_stitch legalize timing cts grt drt eco finish \
+STAGES := synth floorplan pdn scan_swap place scan_stitch spares legalize timing cts grt drt eco finish \
           netlist gds views
 ODB_STAGES := floorplan pdn scan_swap place scan_stitch legalize cts grt drt eco
 
@@ -159,7 +178,7 @@ $(RULES)/padding.tcl $(RULES)/layers.tcl: $(RULES)/tracks.tcl
 $(RULES)/tracks.tcl: $(RULES)/rules.stamp
 	$(call layout,flow/derive_rules.tcl,$(RULES)/derive_rules.log)
 
-$(ODB_STAGES): %: $(BUILD)/%.odb
+$(ODB_STAGES) spares: %: $(BUILD)/%.odb
 # From the tree on, the stages time both modes at once: scan enable is left
 # free, so that hold repair covers the shift paths too. The mode is given on
 # each command line, because a target's own variables would also reach the
@@ -169,6 +188,19 @@ stage_mode = $(if $(filter cts grt drt eco finish,$1),layout,func)
 $(foreach stage,$(ODB_STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(BUILD)/%.stamp
 	ILD_MODE=$(call stage_mode,$*) $(call layout,flow/$*.tcl,$(BUILD)/$*.log)
 	$(if $(and $(filter 1,$(ILD_HOLD_BY_CORNER)),$(filter $(HOLD_STAGES),$*)),$(call hold_by_corner,$*))
+
+# The spare stage starts from SPARE_START and takes its build's scan chain
+# list along
+$(BUILD)/spares.odb: $(BUILD)/spares.stamp
+	SPARE_START=$(abspath $(SPARE_START)) $(call layout,flow/spares.tcl,$(BUILD)/spares.log)
+	cmp -s $(dir $(SPARE_START))scan_chains.txt $(BUILD)/scan_chains.txt \
+	  || cp $(dir $(SPARE_START))scan_chains.txt $(BUILD)/scan_chains.txt
+	grep '^spares:' $(BUILD)/spares.log
+
+# The spare list (instance, kind, cluster, place) from the final database
+$(BUILD)/spares.txt: $(BUILD)/final.odb flow/spare_list.tcl
+	$(call layout,flow/spare_list.tcl,$(BUILD)/spare_list.log)
+	tail -n 1 $(BUILD)/spare_list.log
 
 # With ILD_HOLD_BY_CORNER, the stages that repair hold repair it once more
 # in a session of each corner alone, as sign-off times it, the fast corner
@@ -264,25 +296,25 @@ check-fails: $(RULES)/tracks.tcl $(BUILD)/legalize.odb
 	fi
 	grep 'FAIL pin order' $(BUILD)/bad_case/check_pin_swap.log
 
-equivalence: $(BUILD)/final.v $(BUILD)/synth.v
+equivalence: $(BUILD)/final.v $(SYNTH_BUILD)/synth.v
 	rm -rf $(BUILD)/equivalence && mkdir -p $(BUILD)/equivalence/in
-	$(call reference,$(BUILD)/equivalence/in/ref.v,$(wildcard $(BUILD)/rtl/*.sv),$(LIB_FILES))
+	$(call reference,$(BUILD)/equivalence/in/ref.v,$(wildcard $(SYNTH_BUILD)/rtl/*.sv),$(LIB_FILES))
 	cp $(BUILD)/equivalence_netlist.v $(BUILD)/equivalence/in/netlist.v
-	cp -r $(BUILD)/synth_stages $(BUILD)/equivalence/in/stages
+	cp -r $(SYNTH_BUILD)/synth_stages $(BUILD)/equivalence/in/stages
 	$(call job,$(BUILD)/equivalence,$(LIB_FILES))
 	$(call equivalence,$(BUILD)/equivalence)
 
 # The placed netlist against the RTL, as CI runs it. EQUIVALENCE_RTL may
 # name other RTL to compare with, in EQUIVALENCE_JOB.
-EQUIVALENCE_RTL ?= $(wildcard $(BUILD)/rtl/*.sv)
+EQUIVALENCE_RTL ?= $(wildcard $(SYNTH_BUILD)/rtl/*.sv)
 EQUIVALENCE_JOB ?= $(BUILD)/equivalence_placed
 $(BUILD)/legalize_equivalence_netlist.v: $(BUILD)/legalize.odb flow/netlist.tcl flow/libraries.tcl
 	NETLIST_STAGE=legalize $(call layout,flow/netlist.tcl,$(BUILD)/netlist_legalize.log)
-equivalence-placed: $(BUILD)/legalize_equivalence_netlist.v $(BUILD)/synth.v
+equivalence-placed: $(BUILD)/legalize_equivalence_netlist.v $(SYNTH_BUILD)/synth.v
 	rm -rf $(EQUIVALENCE_JOB) && mkdir -p $(EQUIVALENCE_JOB)/in
 	$(call reference,$(EQUIVALENCE_JOB)/in/ref.v,$(EQUIVALENCE_RTL),$(LIB_FILES))
 	cp $(BUILD)/legalize_equivalence_netlist.v $(EQUIVALENCE_JOB)/in/netlist.v
-	cp -r $(BUILD)/synth_stages $(EQUIVALENCE_JOB)/in/stages
+	cp -r $(SYNTH_BUILD)/synth_stages $(EQUIVALENCE_JOB)/in/stages
 	$(call job,$(EQUIVALENCE_JOB),$(LIB_FILES))
 	$(call equivalence,$(EQUIVALENCE_JOB))
 
@@ -310,8 +342,8 @@ check-rules: $(BUILD)/final.def $(RULES)/tracks.tcl
 	$(call layout,scripts/check_layout_rules.tcl,$(BUILD)/check_layout_rules.log)
 	grep -E '^(PASS|FAIL)' $(BUILD)/check_layout_rules.log
 
-check-cells: $(BUILD)/final.def $(BUILD)/synth.v
-	$(call layout,scripts/check_cells.tcl,$(BUILD)/check_cells.log)
+check-cells: $(BUILD)/final.def $(SYNTH_BUILD)/synth.v
+	CHECK_NETLIST=$(abspath $(SYNTH_BUILD)/synth.v) $(call layout,scripts/check_cells.tcl,$(BUILD)/check_cells.log)
 	grep -E '^(PASS|FAIL)' $(BUILD)/check_cells.log
 
 check-clock: $(BUILD)/final.def $(BUILD)/final.spef
@@ -339,7 +371,7 @@ check-routed: check-rules check-cells check-clock check-abstract check-views
 # Each check must reject its bad case: a small routed layout that breaks the
 # three rules, a register sixteen buffers behind another, and a copy of the
 # placed DEF turned to SLVT with its upper rows removed
-check-routed-fails: $(RULES)/tracks.tcl $(BUILD)/legalize.odb $(BUILD)/synth.v views $(BUILD)/final.v
+check-routed-fails: $(RULES)/tracks.tcl $(BUILD)/legalize.odb $(SYNTH_BUILD)/synth.v views $(BUILD)/final.v
 	mkdir -p $(BUILD)/bad_case
 	if CHECK_DEF=$(abspath tests/cases/rule_faults.def) $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash \
 	    scripts/check_layout_rules.tcl > $(BUILD)/bad_case/check_layout_rules.log 2>&1; then \
@@ -357,7 +389,8 @@ check-routed-fails: $(RULES)/tracks.tcl $(BUILD)/legalize.odb $(BUILD)/synth.v v
 	grep '^FAIL clk insertion delay' $(BUILD)/bad_case/check_clock_tree.log
 	sed -E -e 's/^(    - [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)[LR] /\1SL /' -e '/^ROW ROW_(2[4-9][0-9]|[3-9][0-9][0-9])_/d' \
 	  $(BUILD)/legalize.def > $(BUILD)/bad_case/cells.def
-	if CHECK_DEF=$(abspath $(BUILD)/bad_case/cells.def) $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash \
+	if CHECK_DEF=$(abspath $(BUILD)/bad_case/cells.def) CHECK_NETLIST=$(abspath $(SYNTH_BUILD)/synth.v) \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash \
 	    scripts/check_cells.tcl > $(BUILD)/bad_case/check_cells.log 2>&1; then \
 	  echo "check_cells passed a bad layout"; exit 1; \
 	fi
@@ -384,6 +417,54 @@ check-routed-fails: $(RULES)/tracks.tcl $(BUILD)/legalize.odb $(BUILD)/synth.v v
 	grep '^FAIL scan chains' $(BUILD)/bad_case/check_views.log
 
 .PHONY: check-rules check-cells check-clock check-abstract check-views check-routed check-routed-fails
+
+# Release 2.1's spare cells against the specification: on the routed
+# database, or on the legalized one (check-spares-placed)
+check-spares: $(BUILD)/final.odb
+	$(call layout,scripts/check_spares.tcl,$(BUILD)/check_spares.log)
+	grep -E '^(PASS|FAIL)' $(BUILD)/check_spares.log
+
+check-spares-placed: $(BUILD)/legalize.odb
+	CHECK_ODB=$(abspath $(BUILD)/legalize.odb) $(call layout,scripts/check_spares.tcl,$(BUILD)/check_spares_placed.log)
+	grep -E '^(PASS|FAIL)' $(BUILD)/check_spares_placed.log
+
+# The spare check must reject the legalized database with a spare input
+# untied, a spare flop's clock open and a cluster removed, and the floorplan
+# check's chain count
+# the placed layout with a spare flop renamed into a scan flop
+check-spares-fails: $(BUILD)/legalize.odb
+	mkdir -p $(BUILD)/bad_case
+	for edit in spare_untied spare_clock_open spare_cluster_removed; do \
+	  BAD_IN=$(abspath $(BUILD)/legalize.odb) BAD_OUT=$(abspath $(BUILD)/bad_case/$$edit.odb) \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash tests/cases/$$edit.tcl \
+	    > $(BUILD)/bad_case/$$edit.edit.log 2>&1 || { tail -20 $(BUILD)/bad_case/$$edit.edit.log; exit 1; }; \
+	  if CHECK_ODB=$(abspath $(BUILD)/bad_case/$$edit.odb) $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash \
+	      scripts/check_spares.tcl > $(BUILD)/bad_case/$$edit.log 2>&1; then \
+	    echo "check_spares passed the database of $$edit"; exit 1; \
+	  fi; \
+	done
+	grep '^FAIL spare ties' $(BUILD)/bad_case/spare_untied.log
+	grep '^FAIL spare flops' $(BUILD)/bad_case/spare_clock_open.log
+	grep '^FAIL spare count' $(BUILD)/bad_case/spare_cluster_removed.log
+	sed -f tests/cases/spare_flop_renamed.sed $(BUILD)/legalize.def > $(BUILD)/bad_case/spare_flop_renamed.def
+	if CHECK_DEF=$(abspath $(BUILD)/bad_case/spare_flop_renamed.def) $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash \
+	    scripts/check_floorplan.tcl > $(BUILD)/bad_case/check_spare_flop_renamed.log 2>&1; then \
+	  echo "check_floorplan passed a spare flop renamed into a scan flop"; exit 1; \
+	fi
+	grep '^FAIL scan chains' $(BUILD)/bad_case/check_spare_flop_renamed.log
+
+# The views check's chain count must reject the final netlist with a spare
+# flop renamed into a scan flop
+check-spares-routed-fails: views $(BUILD)/final.v
+	mkdir -p $(BUILD)/bad_case
+	sed -f tests/cases/spare_flop_renamed.sed $(BUILD)/final.v > $(BUILD)/bad_case/spare_flop_renamed.v
+	if python3 scripts/check_views.py $(VIEW_FILES) --netlist $(BUILD)/bad_case/spare_flop_renamed.v \
+	    --chains $(BUILD)/views/scan_chains.txt > $(BUILD)/bad_case/check_views_spare.log 2>&1; then \
+	  echo "check_views passed a spare flop renamed into a scan flop"; exit 1; \
+	fi
+	grep '^FAIL scan chains' $(BUILD)/bad_case/check_views_spare.log
+
+.PHONY: check-spares check-spares-placed check-spares-fails check-spares-routed-fails
 
 # =============================================================================
 # Simulation and sign-off
@@ -437,35 +518,40 @@ ci-job-%:
 # runs/signoff.csv after a change that moves the figures.
 # The ECO of release 1.1 is built on the release's layout and signed off
 # in its own configuration after it.
-# Release 1.2's recovery is built on release 1.1's layout in turn, and
-# release 2.0, the 900 MHz grade, from its own synthesis. The layouts are
-# built one after the other, then the project's checks run on them, and then
-# the four sign-off runs go two side by side, each in its own folder. Each
-# run holds up to 11 GB, so the checks, whose simulator builds take several
-# more, do not run beside them, and four runs at once could fill the memory.
+# Release 1.2's recovery is built on release 1.1's layout in turn, release
+# 2.0, the 900 MHz grade, from its own synthesis, and release 2.1 from the
+# grade's stitched database. The layouts are built one after the other, then
+# the project's checks run on them, and then the five sign-off runs go in
+# two rounds, each run in its own folder: releases 2.1, 2.0 and 1.0 side by
+# side, then 1.1 and 1.2. A run holds up to 12 GB, so the checks, whose
+# simulator builds take several more, do not run beside them, and no round
+# holds more than three.
 SIGNOFF_JOBS ?= 4
 ECO_SIGNOFF_CONFIG := signoff/ild_eco.toml
 REC_SIGNOFF_CONFIG := signoff/ild_rec.toml
 SIGNOFF_CHECKS := check check-fails check-routed check-routed-fails equivalence scan-checks paths \
                   eco-check-routed eco-check-fails eco-equivalence eco-scan-checks eco-paths \
                   rec-check-routed rec-count rec-count-fails rec-equivalence rec-scan-checks rec-paths rec-power \
-                  grade-checks
+                  grade-checks spare-checks
 signoff:
 	$(MAKE) all eco rec
 	$(MAKE) grade-all
+	$(MAKE) spare-all
 	$(MAKE) -j4 $(SIGNOFF_CHECKS)
-	$(call signoff_pair,$(GRADE_SIGNOFF_CONFIG),ild-900,$(SIGNOFF_CONFIG),ild)
-	$(call signoff_pair,$(ECO_SIGNOFF_CONFIG),ild-1.1,$(REC_SIGNOFF_CONFIG),ild-1.2)
+	$(call signoff_runs,$(SPARE_SIGNOFF_CONFIG):ild-2.1 $(GRADE_SIGNOFF_CONFIG):ild-900 $(SIGNOFF_CONFIG):ild)
+	$(call signoff_runs,$(ECO_SIGNOFF_CONFIG):ild-1.1 $(REC_SIGNOFF_CONFIG):ild-1.2)
 	$(MAKE) grade-compare grade-compare-fails GRADE_SIGNOFF_RUN=build/signoff/ild-900
 
-# $(call signoff_pair,CONFIG,NAME,CONFIG,NAME): two sign-off runs side by
-# side, each in its own folder; both are waited for, and either failing
-# fails the pair
-define signoff_pair
-	signoff run $1 -j $(SIGNOFF_JOBS) --out build/signoff/$2 $(SIGNOFF_ARGS) > build/signoff-$2.log 2>&1 & first=$$!; \
-	signoff run $3 -j $(SIGNOFF_JOBS) --out build/signoff/$4 $(SIGNOFF_ARGS) > build/signoff-$4.log 2>&1 & second=$$!; \
-	status=0; wait $$first || status=1; wait $$second || status=1; \
-	tail -n 3 build/signoff-$2.log build/signoff-$4.log; exit $$status
+# $(call signoff_runs,CONFIG:NAME ...): sign-off runs side by side, each in
+# build/signoff/NAME with its log in build/signoff-NAME.log; each is waited
+# for by its process id, and any failing fails the round
+define signoff_runs
+	pids=""; for run in $1; do \
+	  signoff run $${run%%:*} -j $(SIGNOFF_JOBS) --out build/signoff/$${run##*:} $(SIGNOFF_ARGS) \
+	    > build/signoff-$${run##*:}.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $1; do tail -n 3 build/signoff-$${run##*:}.log; done; exit $$status
 endef
 
 .PHONY: ci ci-bench ci-eco-bench ci-rec-design signoff
@@ -1145,10 +1231,13 @@ ci-grade-bench: $(GRADE_BUILD)/sources.done
 
 # The grade's flow through global placement with the floorplan and scan
 # check and its bad cases, the placed netlist against the grade's RTL and
-# the early sign-off run. One make builds them in order, because two makes
-# at once would build the same stages in the same folder.
+# the early sign-off run; then release 2.1's spare stage and legalization
+# from the grade's stitched database, with the floorplan and scan check, the
+# spare check and their bad cases. One make builds each in order, because
+# two makes at once would build the same stages in the same folder.
 ci-grade-flow: $(GRADE_BUILD)/sources.done
 	$(GRADE_MAKE) legalize check check-fails equivalence-placed early
+	$(SPARE_MAKE) legalize check check-fails check-spares-placed check-spares-fails
 
 .PHONY: ci-grade-bench ci-grade-flow
 
@@ -1159,10 +1248,81 @@ GRADE_PICTURE_DEF ?= $(GRADE_BUILD)/final.def
 grade-picture: $(GRADE_PICTURE_DEF)
 	mkdir -p doc/images $(GRADE_BUILD)
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(GRADE_PICTURE_DEF) --lef $(LEF_FILES) \
-	  --png doc/images/ild_900_units.png --table $(GRADE_BUILD)/units.txt
+	  --flow-colour "$(PICTURE_FLOW_COLOUR)" --png doc/images/ild_900_units.png --table $(GRADE_BUILD)/units.txt
 	cat $(GRADE_BUILD)/units.txt
 	QT_QPA_PLATFORM=offscreen DEF=$(GRADE_PICTURE_DEF) PNG=$(abspath doc/images/ild_900_routed.png) PIXELS=900 \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(GRADE_BUILD)/picture_routed.log 2>&1 \
 	  || { tail -20 $(GRADE_BUILD)/picture_routed.log; exit 1; }
 
 .PHONY: grade-picture
+
+# =============================================================================
+# Release 2.1: the grade with spare cells
+# =============================================================================
+
+# Release 2.0's function, RTL, constraints, settings and outline, with spare
+# cell clusters added by the spare stage between the scan stitch and
+# legalization. Its stages before the spare stage are release 2.0's, whose
+# inputs are the same, so it starts from the grade's stitched database and
+# reads the grade's synthesis. make spare-STAGE runs the base flow's target
+# STAGE in SPARE_BUILD (spare-legalize, spare-all, spare-check-routed and so
+# on).
+SPARE_BUILD          ?= build/g21
+SPARE_DIR            := $(abspath $(SPARE_BUILD))
+SPARE_SIGNOFF_CONFIG := signoff/ild_spare.toml
+
+SPARE_MAKE = $(MAKE) BUILD=$(SPARE_BUILD) RTL_DIR=$(GRADE_SOURCES)/rtl ILD_CLK_PERIOD=$(GRADE_PERIOD) \
+             ILD_DIE_SIZE="$(GRADE_DIE)" ILD_SYNTH_TRIES=$(GRADE_SYNTH_TRIES) ILD_KEEP_PORT_BUFFERS=1 \
+             ILD_REREAD_SDC=1 ILD_HOLD_BY_CORNER=1 ILD_HOLD_MARGINS="$(GRADE_HOLD_MARGINS)" \
+             ILD_SPARES=1 SPARE_START=$(GRADE_BUILD)/scan_stitch.odb SYNTH_BUILD=$(GRADE_BUILD) \
+             EARLY_CONFIG=$(SPARE_SIGNOFF_CONFIG)
+
+# The grade's stitched database first, then the target in the spare build
+spare-%: $(GRADE_BUILD)/sources.done
+	$(GRADE_MAKE) scan_stitch
+	$(SPARE_MAKE) $*
+
+# The spare check on the routed database (Section 19.8)
+spare-check: spare-check-spares
+
+# The routed design checks on release 2.1's layout, the spare check and the
+# views check's bad case, and the abstract against release 2.0's: same
+# outline, pins and reserved tracks. These and the targets below call the
+# spare build alone, so that they may run beside the grade's own checks;
+# the grade's stitched database must stand.
+spare-check-routed:
+	$(SPARE_MAKE) check-routed check-spares check-spares-routed-fails
+	python3 scripts/compare_abstract.py $(GRADE_BUILD)/views/ild.lef $(SPARE_BUILD)/views/ild.lef \
+	  > $(SPARE_BUILD)/compare_abstract.log 2>&1 || { cat $(SPARE_BUILD)/compare_abstract.log; exit 1; }
+	cat $(SPARE_BUILD)/compare_abstract.log
+
+# Scan flush and four-state reset on release 2.1's netlist
+spare-scan-checks:
+	$(SPARE_MAKE) scan-flush reset-x-netlist SCAN_BUILD=$(SPARE_BUILD)/scan
+
+# The own power report of release 2.1, with the grade's workload dump: the
+# RTL is the grade's
+spare-power:
+	$(SPARE_MAKE) power POWER_BUILD=$(SPARE_BUILD) POWER_DESIGN=$(GRADE_BUILD)/design.json \
+	  POWER_SOURCES=$(GRADE_SOURCES) POWER_SIM=build/power/g900 SIM_PERIOD=$(shell python3 -c "print($(GRADE_PERIOD) / 1000)")
+
+# Every project check of release 2.1, one make after another in its build
+spare-checks:
+	$(SPARE_MAKE) -j4 check check-fails check-spares-fails equivalence paths
+	$(MAKE) spare-check-routed spare-scan-checks spare-power
+
+# Release 2.1's routed cells by unit with the spares marked, and its routed
+# layout
+SPARE_COLOUR   := \#aaffc3
+PICTURE_FLOW_COLOUR := \#9a6324
+spare-picture: $(SPARE_BUILD)/final.def $(SPARE_BUILD)/spares.txt
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(SPARE_BUILD)/final.def --lef $(LEF_FILES) \
+	  --flow-colour "$(PICTURE_FLOW_COLOUR)" --mark "spare cells" "$(SPARE_COLOUR)" $(SPARE_BUILD)/spares.txt \
+	  --png doc/images/ild_spare_units.png --table $(SPARE_BUILD)/units.txt
+	cat $(SPARE_BUILD)/units.txt
+	QT_QPA_PLATFORM=offscreen DEF=$(SPARE_BUILD)/final.def PNG=$(abspath doc/images/ild_spare_routed.png) PIXELS=900 \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(SPARE_BUILD)/picture_routed.log 2>&1 \
+	  || { tail -20 $(SPARE_BUILD)/picture_routed.log; exit 1; }
+
+.PHONY: spare-check spare-check-routed spare-scan-checks spare-power spare-checks spare-picture

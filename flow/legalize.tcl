@@ -6,7 +6,12 @@ set build_dir $::env(BUILD_DIR)
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(RULES_DIR)/padding.tcl
 source $::env(RULES_DIR)/layers.tcl
-read_db $build_dir/scan_stitch.odb
+# With ILD_SPARES, release 2.1's spare stage stands before this one
+set start scan_stitch
+if {[info exists ::env(ILD_SPARES)] && $::env(ILD_SPARES) eq "1"} {
+  set start spares
+}
+read_db $build_dir/$start.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
@@ -35,6 +40,17 @@ repair_design
 repair_timing -setup -skip_pin_swap
 
 detailed_placement
+
+# The spares keep the places that legalization gives them, since the tree
+# and hold stages run detailed placement again and dont_touch does not hold
+# a cell's place
+if {$start eq "spares"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
 check_placement -verbose
 
 estimate_parasitics -placement

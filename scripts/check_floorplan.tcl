@@ -608,11 +608,15 @@ proc foreign_flop_before {inst own_clock} {
   return 0
 }
 
+# Spare flops (names spare_*) belong to no chain and are counted apart
 set scan_flops {}
+set spare_flops {}
 set plain_flops {}
 foreach inst $cells {
   set name [[$inst getMaster] getName]
-  if {[regexp {^SDFH} $name]} {
+  if {[regexp {^SDFH} $name] && [string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {[regexp {^SDFH} $name]} {
     lappend scan_flops $inst
   } elseif {[regexp {^DFF} $name]} {
     lappend plain_flops $inst
@@ -665,9 +669,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set core_lengths [lrange $chain_lengths 0 6]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
-set missing [expr {[llength $scan_flops] - [dict size $visited]}]
-verdict "scan chains" [expr {[llength $chain_faults] == 0 && $missing == 0 && $spread <= 1 && [llength $scan_flops] > 0}] \
-  "lengths $chain_lengths, [llength $scan_flops] scan flops, $missing outside the chains, spread $spread; [lrange $chain_faults 0 4]"
+set missing 0
+foreach inst $scan_flops {
+  if {![dict exists $visited [$inst getName]]} {
+    incr missing
+  }
+}
+set chained_spares [lmap inst $spare_flops {expr {[dict exists $visited [$inst getName]] ? [$inst getName] : [continue]}}]
+verdict "scan chains" [expr {[llength $chain_faults] == 0 && $missing == 0 && [llength $chained_spares] == 0
+                             && $spread <= 1 && [llength $scan_flops] > 0}] \
+  "lengths $chain_lengths, [llength $scan_flops] scan flops, $missing outside the chains, spread $spread;\
+   [llength $spare_flops] spare flops apart, [llength $chained_spares] in a chain [lrange $chained_spares 0 2]; [lrange $chain_faults 0 4]"
 
 set plain_names [lmap inst $plain_flops {$inst getName}]
 set unsynchronized [lmap inst $plain_flops {

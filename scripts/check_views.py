@@ -191,11 +191,15 @@ def main():
     # Scan chains
     chains = re.findall(r"^chain (\d+) length (\d+) inverted ([01]) first (\S+) last (\S+)$",
                         read(arguments.chains), re.M)
-    scan_flops = len(re.findall(r"^\s*SDFH\w+ ", read(arguments.netlist), re.M))
+    # Spare flops (names spare_*) belong to no chain and are counted apart
+    flops = re.findall(r"^\s*SDFH\w+ +(\S+)", read(arguments.netlist), re.M)
+    spare_flops = sum(1 for name in flops if name.lstrip("\\").startswith("spare_"))
+    scan_flops = len(flops) - spare_flops
     total = sum(int(chain[1]) for chain in chains)
     verdict("scan chains", [chain[0] for chain in chains] == [str(index) for index in range(8)]
             and total == scan_flops,
-            "%d chains, %d flops in them, %d scan flops in the netlist" % (len(chains), total, scan_flops))
+            "%d chains, %d flops in them, %d scan flops in the netlist and %d spare flops apart"
+            % (len(chains), total, scan_flops, spare_flops))
 
     print("%s check_views" % ("FAIL" if failures else "PASS"))
     sys.exit(1 if failures else 0)
