@@ -46,6 +46,11 @@ the trial's failing paths, with concrete cases of the selection against
 Section 5.3, of the rewrite queue against Section 8.5 and of the budget
 tables against the trial. Its faults are GR-1 to GR-11.
 
+The spare cells of release 2.1 (the stage, its ties and clock, both chain
+counts, CI and the clean rebuild) were reviewed as a plan against the flow,
+the checks and CI before any work; its faults are SP-1 to SP-6. SP-7 was
+found in the first build of release 2.1.
+
 The findings, their fixes and the test or run that covers each are listed in
 the next table. Bench runs are named by their plusargs, and layout runs by
 their records in ``runs/``. A check that has not been run yet is marked
@@ -536,6 +541,79 @@ open.
        and the check against a fill in the same cycle.
      - The entries keep both as Section 8.5 gives them (Section 18.4).
      - The grade's bench in its sign-off run.
+   * - SP-1
+     - serious
+     - Spares. Spare flops with their clock pins tied would make check_setup
+       report unclocked register pins, failing the floorplan check's
+       constraints verdict, the early run in CI and sign-off's constrained
+       check.
+     - Their clock pins are on clk as sinks of the ungated tree, with data,
+       scan-in and scan-enable tied (spec Section 19.5).
+     - The floorplan check and the early run on release 2.1's placed DEF
+       (``runs/2026-12-21-spare-design.rst``).
+   * - SP-2
+     - serious
+     - Spares. Spares created after global placement reach the scan stitch,
+       which takes every scan flop, so they would join chains 0 to 6 (or
+       stop the stage with no known clock), and both chain counts (8,253
+       against 8,253) count every scan flop.
+     - The spare stage stands between the stitch and legalization, and both
+       counts take spare flops apart, each with a failing case (spec
+       Section 19.4 and 19.8).
+     - The floorplan and views checks on release 2.1 and their bad cases
+       (``tests/cases/spare_flop_renamed.sed``).
+   * - SP-3
+     - serious
+     - Spares. A sixth CI job repeating the grade's flow from synthesis,
+       with a second legalization, proof and early run, would take 16
+       threads on 15 cores or push the grade's 12.2-minute job past 20
+       minutes.
+     - Release 2.1 starts from the grade's stitched database, its stage
+       runs in the grade's flow job, and its proof and early run would
+       replace the grade's if the time passed 20 minutes.
+     - The clean-clone CI time (README).
+   * - SP-4
+     - serious
+     - Spares. Five levels in make signoff take about four and a half hours
+       (builds and checks about 85 minutes, two rounds of whole runs of up
+       to 58 minutes, the release run), and a run was seen at 12.0 GB, so
+       two clean rebuilds, or a trial beside three runs, do not fit one
+       session or the memory.
+     - One recorded clean make signoff serves as the uninterrupted rebuild,
+       ild-2.1 runs in its first round and its release run follows at once,
+       three runs side by side at most.
+     - The release record's run times (open until the release).
+   * - SP-5
+     - minor
+     - Spares. dont_touch does not stop detailed placement, which the clock
+       tree and hold stages run again, so a spare list written at insertion
+       would give stale places.
+     - Spares fixed in place after legalization, and the list written from
+       the final database (spec Section 19.5 and 19.6).
+     - The spare check on the routed database (spare places).
+   * - SP-6
+     - minor
+     - Spares. The unit colours are shared by every picture's script, so
+       changing the grey of the grade's tree and repair cells would leave
+       release 1.0's picture stale.
+     - The colour is an option of the picture script (--flow-colour):
+       releases 1.0 to 1.2 keep theirs, the grade's and release 2.1's
+       pictures draw those cells in brown.
+     - The committed pictures and their make targets (grade-picture,
+       spare-picture).
+   * - SP-7
+     - serious
+     - Spares. The first build left every spare flop's clock pin open: the
+       spare stage joined only pins of type SIGNAL, and a clock pin's type
+       is CLOCK. The floorplan check's constraints verdict failed on 106
+       unclocked pins, while the spare check, which skipped the same pins,
+       passed.
+     - Both scripts take pins of type SIGNAL and CLOCK, and the spare check
+       reads each flop's clock pin by name; a bad case with a spare flop's
+       clock open fails it.
+     - ``tests/cases/spare_clock_open.tcl`` in make check-spares-fails, and
+       the spare check on the first build's legalized database (FAIL spare
+       flops, ``runs/2026-12-21-spare-design.rst``).
 
 2. Figures found sound
 ======================

@@ -181,8 +181,8 @@ failing on a moved slack.
    PASS shift_SS setup: 100 worst endpoints, largest difference 0.001 ps at ... (sign-off 1078.16, own 1078.16)
    PASS compare_timing
 
-The grade's routed repair, as the base flow's, is laypnr's
-``repair_routed_timing`` on its own extraction with a 2 ps hold margin,
+The grade's routed repair, as the base flow's, is the layout tool's routed
+repair (``tools/layout/eco.tcl``) on its own extraction with a 2 ps hold margin,
 followed by a hold repair in a session of each corner alone; the judgement
 of its result by a timer set up as sign-off's is this measure, which found
 nothing to repair. The own power report at SS under the workload's activity

@@ -27,7 +27,11 @@ UNITS = [
 MARK_GROWTH = 1.2
 FLOW_ADDED = re.compile(r"^(rebuffer|hold|input|output|clkbuf|clkload|load_slew|split|wire|place|delay|ANTENNA)")
 PHYSICAL = re.compile(r"^(FILLER|TAP|PHY_|DECAP)")
+# Spare cells belong to no unit; a picture draws them as a mark
+SPARE = re.compile(r"^spare_")
 TOP_COLOUR = "#a9a9a9"
+# The tree and repair cells' colour of the releases' pictures; --flow-colour
+# gives another, such as a brighter one that shows better on black
 FLOW_COLOUR = "#404040"
 SRAM_COLOUR = "#ffffff"
 
@@ -95,7 +99,7 @@ def colour_distance(first, second):
 def unit_of(name, master):
     if master.startswith("fakeram"):
         return "SRAM"
-    if PHYSICAL.match(name):
+    if PHYSICAL.match(name) or SPARE.match(name):
         return None
     for unit, _, test in UNITS:
         if test(name):
@@ -132,10 +136,13 @@ def main():
     parser.add_argument("--mark", nargs=3, action="append", default=[], metavar=("LABEL", "COLOUR", "LIST"),
                         help="draw the cells named first on each line of LIST, enlarged, over the units")
     parser.add_argument("--start", help="layout that places marked cells missing from --def")
+    parser.add_argument("--flow-colour", default=FLOW_COLOUR, help="colour of the tree and repair cells")
     arguments = parser.parse_args()
+    if not re.fullmatch(r"#[0-9a-fA-F]{6}", arguments.flow_colour):
+        sys.exit("unit_picture: --flow-colour %s is no #rrggbb colour" % arguments.flow_colour)
 
     unit_colours = [(unit, colour) for unit, colour, _ in UNITS]
-    unit_colours += [("top level", TOP_COLOUR), ("tree and repair", FLOW_COLOUR), ("SRAM", SRAM_COLOUR)]
+    unit_colours += [("top level", TOP_COLOUR), ("tree and repair", arguments.flow_colour), ("SRAM", SRAM_COLOUR)]
     for label, colour, _ in arguments.mark:
         for unit, unit_colour in unit_colours:
             if colour_distance(colour, unit_colour) < MARK_DISTANCE:
@@ -152,7 +159,7 @@ def main():
     present = set(unit_of(name, master) for name, master, x, y, width, height in cells)
     colours = dict((unit, colour) for unit, colour, _ in UNITS if unit in present)
     colours["top level"] = TOP_COLOUR
-    colours["tree and repair"] = FLOW_COLOUR
+    colours["tree and repair"] = arguments.flow_colour
     colours["SRAM"] = SRAM_COLOUR
     layers = {}
     for number, unit in enumerate(colours):
@@ -193,7 +200,8 @@ def main():
     marked = []
     for label, colour, path in arguments.mark:
         with open(path) as handle:
-            names = [line.split()[0].replace("\\", "") for line in handle if line.strip()]
+            names = [line.split()[0].replace("\\", "") for line in handle
+                     if line.strip() and not line.startswith("#")]
         layer = layout.layer(200 + len(marked), 0, label)
         by_unit = {}
         for name in names:
@@ -202,7 +210,7 @@ def main():
                 sys.exit("unit_picture: no place for marked cell " + name)
             master, x, y, width, height = place
             top.shapes(layer).insert(db.DBox(x, y, x + width, y + height).enlarged(0.3, 0.3))
-            unit = unit_of(name, master) or "top level"
+            unit = unit_of(name, master) or ("spare cells" if SPARE.match(name) else "top level")
             by_unit[unit] = by_unit.get(unit, 0) + 1
         marked.append((label, colour, layer, len(names), by_unit))
         y = die[1] - (len(marked) + 1) * 6.0
