@@ -36,6 +36,39 @@ proc require_files {pairs} {
   }
 }
 
+# The input port behind a clock net, followed back through buffers,
+# inverters and, with through_gates 1, clock gates; "" where the trace ends
+# elsewhere, and "gated" where a clock gate stands on the way and
+# through_gates is 0
+proc clock_port {net {through_gates 1}} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+          if {!$through_gates} {
+            return gated
+          }
+          set next [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm A] getNet]
+        }
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
 # Technology, the three cell flavors, the SRAM and the layout
 proc read_layout {def_file} {
   set platform $::env(PLATFORM_DIR)

@@ -531,32 +531,6 @@ verdict padding [expr {$site_width > 0 && [llength $crowded] == 0}] \
 # Scan chains
 # =============================================================================
 
-proc clock_port {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-          set next [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          set next [[$inst findITerm A] getNet]
-        }
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
-
 # The scan inputs of a net's loads, and its scan output, through buffers
 proc scan_loads {net} {
   set found {}

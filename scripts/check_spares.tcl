@@ -114,34 +114,6 @@ proc cluster_of {inst} {
   return $cluster
 }
 
-# The clock port behind a net through buffers and inverters; a clock gate
-# on the way makes the answer "gated"
-proc ungated_source {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set master [[$iterm getInst] getMaster]
-        if {[regexp {^ICG} [$master getName]]} {
-          return gated
-        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-          set next [[[$iterm getInst] findITerm A] getNet]
-        }
-      }
-    }
-    if {$next eq "" || $next eq "NULL"} {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
-
 set untied {}
 set crowded {}
 set driven {}
@@ -192,7 +164,7 @@ foreach inst $spares {
   if {$kind eq "flop"} {
     incr flops
     set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || [ungated_source $clock] ne "clk"} {
+    if {$clock eq "NULL" || [clock_port $clock 0] ne "clk"} {
       lappend flop_faults "[$inst getName]/CLK not on clk's ungated tree"
     }
     set si [[$inst findITerm SI] getNet]
