@@ -523,7 +523,9 @@ ci-job-%:
 # grade's stitched database. The layouts are built one after the other, then
 # the project's checks run on them, and then the five sign-off runs go in
 # two rounds, each run in its own folder: releases 2.1, 2.0 and 1.0 side by
-# side, then 1.1 and 1.2. A run holds up to 12 GB, so the checks, whose
+# side, then 1.1 and 1.2. Release 2.1's checks follow the others, since its
+# power report reads the grade's workload dump, which the grade's checks
+# build. A run holds up to 12 GB, so the checks, whose
 # simulator builds take several more, do not run beside them, and no round
 # holds more than three.
 SIGNOFF_JOBS ?= 4
@@ -532,12 +534,13 @@ REC_SIGNOFF_CONFIG := signoff/ild_rec.toml
 SIGNOFF_CHECKS := check check-fails check-routed check-routed-fails equivalence scan-checks paths \
                   eco-check-routed eco-check-fails eco-equivalence eco-scan-checks eco-paths \
                   rec-check-routed rec-count rec-count-fails rec-equivalence rec-scan-checks rec-paths rec-power \
-                  grade-checks spare-checks
+                  grade-checks
 signoff:
 	$(MAKE) all eco rec
 	$(MAKE) grade-all
 	$(MAKE) spare-all
 	$(MAKE) -j4 $(SIGNOFF_CHECKS)
+	$(MAKE) spare-checks
 	$(call signoff_runs,$(SPARE_SIGNOFF_CONFIG):ild-2.1 $(GRADE_SIGNOFF_CONFIG):ild-900 $(SIGNOFF_CONFIG):ild)
 	$(call signoff_runs,$(ECO_SIGNOFF_CONFIG):ild-1.1 $(REC_SIGNOFF_CONFIG):ild-1.2)
 	$(MAKE) grade-compare grade-compare-fails GRADE_SIGNOFF_RUN=build/signoff/ild-900
