@@ -2328,9 +2328,10 @@ diamond of its nearest point; each port but the clocks counts as one
 BUFx2, since legalization gives it a buffer beside its pin. A point whose
 diamond holds 100 cells or more gets a cluster; a point with fewer gets one
 only if one of its cells lies more than 16 um from every cluster so far, the
-fullest such points first. The clusters therefore lie where the logic lies,
-most of them over the crossbar and the length checkers, and none over the
-SRAMs.
+fullest such points first. The clusters therefore lie where the logic lies
+and none over the SRAMs. The placer spreads the logic at one density, so the
+clusters follow its area: 19 of the 53 lie in the 90% boxes of the crossbar
+and the length checkers, which hold 40% of the logic cells.
 
 **Anchor and keep-outs.** A cluster's anchor is the logic cell nearest to
 its point that stands at least 3 um from every keep-out: the SRAMs with

@@ -48,7 +48,9 @@ recipe then stopped before its sign-off step. The power report was made in
 the same build with ``make grade-power`` (Section 5), and the four sign-off
 runs were started by hand with the recipe's commands, two side by side
 (the grade with release 1.0, then releases 1.1 and 1.2), followed by
-``make grade-compare``. The grade's checks read:
+``make grade-compare``. Release 2.0's ``make signoff`` therefore did not
+run end to end; release 2.1's record gives one that did. The grade's checks
+read:
 
 .. code-block:: text
 
