@@ -4,7 +4,7 @@
    ===========================================================================
 
 ====================================================================
-Runs 2026-12-21T08:28 to T08:47 : Spare Cells of Release 2.1
+Runs 2026-12-21T08:28 to T10:16 : Spare Cells of Release 2.1
 ====================================================================
 
 1. Design
@@ -185,7 +185,41 @@ on black where the releases' dark grey did not:
 .. image:: ../doc/images/ild_spare_units.png
    :alt: Release 2.1's routed cells by unit, spares marked
 
-6. Not done here
+6. Development sign-off runs
+============================
+
+On the second build, ``signoff run signoff/ild_spare.toml -j 4 --out
+build/signoff/dev-2.1`` (08:47 to 10:16, beside the checks, a CI rehearsal
+and the clean rebuild's first stages) passed every check but the record,
+which fails by design until the configuration has a row in
+``runs/signoff.csv`` from a run with --record:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 547 s
+   PASS  equiv        6 of 6 items passed, 860 s
+   PASS  electrical   13 of 13 items passed, 2099 s
+   PASS  slack        39 of 39 items passed, 2106 s
+   PASS  rtl          6 of 6 items passed, 2275 s
+   PASS  constrained  19 of 19 items passed, 4063 s
+   PASS  gatesim      24 of 24 items passed, 4509 s
+   PASS  drc          3 of 3 items passed, 5062 s
+   PASS  goals        4 of 4 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ild-2.1: run once with --record, and commit it
+   SIGNOFF FAIL ild-2.1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: setup 32.8 ps at SS (func), hold 7.5 ps at FF, power 43.91 mW
+at TT under the workload, cell area 8,783.0 um2, 60,133 placed cells, wire
+length 501,485 um. The worst setup endpoints at SS are the byte queue's
+segment clock gate enables from the scan's head copy (32.8 and 33.1 ps),
+then scan.credits[2] from fetch_flush (44.7 ps): release 2.0's classes.
+The early run on the placed DEF (``signoff run signoff/ild_spare.toml
+--early build/g21/legalize.def``) gave SIGNOFF PARTIAL with lock,
+placement, exceptions, constrained and sdc passed, so no spare flop's clock
+pin is unclocked (SP-1).
+
+7. Not done here
 ================
 
 The release's own figures, its sign-off and its rebuild from a clean

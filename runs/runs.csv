@@ -42,3 +42,7 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,cell_um2,slvt_pct,reco
 2026-12-21T06:23,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.1 layout rebuilt from 0f5ae38; DEF equal),19.3,0,15.6,0,0,23804,8869,12.9,runs/2026-12-21-release-2.0.rst
 2026-12-21T06:34,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.2 recovery rebuilt from 0f5ae38; DEF equal),17.3,0,2.0,0,0,23804,8639,6.5,runs/2026-12-21-release-2.0.rst
 2026-12-21T06:34,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,sign-off --release (release 2.0; layout of run 05:45),29.6,0,7.4,0,0,23804,8660,11.6,runs/2026-12-21-release-2.0.rst
+2026-12-21T08:32,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,legalize (release 2.1 spare grids on the grade's stitched database; radius 15 um chosen),0.0,0,not timed,not routed,not routed,23804,,,runs/2026-12-21-spare-design.rst
+2026-12-21T08:36,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,finish (release 2.1 first build; spare flops' clock pins open),0.0,0,7.0,0,0,23804,,,runs/2026-12-21-spare-design.rst
+2026-12-21T08:43,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,finish (release 2.1 second build),0.0,0,7.5,0,0,23804,8783,11.5,runs/2026-12-21-spare-design.rst
+2026-12-21T08:47,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,sign-off (release 2.1 development run on the second build; record item failed for want of a row),32.8,0,7.5,0,0,23804,8783,11.5,runs/2026-12-21-spare-design.rst
