@@ -109,12 +109,15 @@ all: gds views netlist $(if $(filter 1,$(ILD_SPARES)),$(BUILD)/spares.txt)
 SDC_IN := $(SDC) $(BUILD)/settings.txt
 $(BUILD)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@printf 'ILD_CLK_PERIOD=%s\nILD_DIE_SIZE=%s\nILD_SYNTH_TRIES=%s\nILD_KEEP_PORT_BUFFERS=%s\nILD_REREAD_SDC=%s\nILD_HOLD_BY_CORNER=%s\nILD_HOLD_MARGINS=%s\n' \
-	  '$(ILD_CLK_PERIOD)' '$(ILD_DIE_SIZE)' '$(ILD_SYNTH_TRIES)' '$(ILD_KEEP_PORT_BUFFERS)' '$(ILD_REREAD_SDC)' '$(ILD_HOLD_BY_CORNER)' '$(ILD_HOLD_MARGINS)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; printf 'ILD_CLK_PERIOD=%s\nILD_DIE_SIZE=%s\nILD_SYNTH_TRIES=%s\nILD_KEEP_PORT_BUFFERS=%s\nILD_REREAD_SDC=%s\nILD_HOLD_BY_CORNER=%s\nILD_HOLD_MARGINS=%s\n' \
+	  '$(ILD_CLK_PERIOD)' '$(ILD_DIE_SIZE)' '$(ILD_SYNTH_TRIES)' '$(ILD_KEEP_PORT_BUFFERS)' '$(ILD_REREAD_SDC)' '$(ILD_HOLD_BY_CORNER)' '$(ILD_HOLD_MARGINS)' > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # A stage is redone when the contents of its inputs change: each stage's
-# stamp holds their sums and is rewritten only when a sum differs.
+# stamp holds their sums and is rewritten only when a sum differs. Makes
+# that run side by side (the checks' own sub-makes) look at the same stamps,
+# so each writes its sums to a file of its own (by its shell's process id)
+# before comparing.
 synth_inputs       := tools/synth.tcl $(SDC_IN) $(RTL)
 rules_inputs       := flow/derive_rules.tcl $(LEF_FILES) $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 floorplan_inputs   := flow/floorplan.tcl flow/libraries.tcl $(SDC_IN) $(BUILD)/synth.v $(RULES)/tracks.tcl \
@@ -152,13 +155,13 @@ ODB_STAGES := floorplan pdn scan_swap place scan_stitch legalize cts grt drt eco
 
 $(foreach stage,$(STAGES),$(BUILD)/$(stage).stamp): $(BUILD)/%.stamp: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $($*_inputs) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $($*_inputs) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(RULES)/rules.stamp: $(RULES)/%.stamp: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $($*_inputs) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $($*_inputs) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # =============================================================================
 # Stages
@@ -610,8 +613,8 @@ ECO_STAGES := sources synth find patch route repair finish netlist gds views
 
 $(foreach stage,$(ECO_STAGES),$(ECO_BUILD)/$(stage).stamp): $(ECO_BUILD)/%.stamp: $$(eco_$$*_inputs) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(eco_$*_inputs) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(eco_$*_inputs) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Patched copy of the sources, and its design description for sign-off
 $(ECO_BUILD)/sources.done: $(ECO_BUILD)/sources.stamp
@@ -882,8 +885,8 @@ REC_STAGES := lib start start_spef start_measure select remove removed removed_s
 
 $(foreach stage,$(REC_STAGES),$(REC_BUILD)/$(stage).stamp): $(REC_BUILD)/%.stamp: $$(rec_$$*_inputs) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(rec_$*_inputs) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(rec_$*_inputs) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Run-time copies of the register views: the clock gates' arcs lose their
 # condition, so that a gate whose test enable is held at 1 in shift mode
@@ -1102,8 +1105,8 @@ grade_sources_inputs := $(GRADE_PATCH) grade/design_json.py eco/design_json.py $
 
 $(GRADE_BUILD)/sources.stamp: $(GRADE_BUILD)/%.stamp: $$(grade_$$*_inputs) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(grade_$*_inputs) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(grade_$*_inputs) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Release 1.1's patched copy, the grade's patch on it, and the design
 # description with clk at the grade's period
