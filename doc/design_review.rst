@@ -49,7 +49,8 @@ tables against the trial. Its faults are GR-1 to GR-11.
 The spare cells of release 2.1 (the stage, its ties and clock, both chain
 counts, CI and the clean rebuild) were reviewed as a plan against the flow,
 the checks and CI before any work; its faults are SP-1 to SP-6. SP-7 was
-found in the first build of release 2.1.
+found in the first build of release 2.1, and SP-8 in the first clean
+``make signoff`` with it.
 
 The findings, their fixes and the test or run that covers each are listed in
 the next table. Bench runs are named by their plusargs, and layout runs by
@@ -614,6 +615,20 @@ open.
      - ``tests/cases/spare_clock_open.tcl`` in make check-spares-fails, and
        the spare check on the first build's legalized database (FAIL spare
        flops, ``runs/2026-12-21-spare-design.rst``).
+   * - SP-8
+     - serious
+     - Rebuild. The first clean ``make signoff`` with release 2.1 (started
+       09:17) stopped in its check step: the checks' sub-makes (the scan
+       runs of releases 1.1 and 1.2 among them) look at release 1.0's
+       stamps side by side, and all wrote the same ``grt.stamp.new``; one
+       moved it away under another (``mv: cannot stat``). The same race
+       had passed unseen in release 2.0's rebuild.
+     - Each make writes its sums to a file of its own, named by its
+       shell's process id, before comparing; the stamps' contents and
+       dates are as before.
+     - Eight makes side by side on the rules' stamp, three rounds: 7 of 24
+       failed with the old rule, none with the new; the clean ``make
+       signoff`` of release 2.1 (open until it has run).
 
 2. Figures found sound
 ======================

@@ -426,3 +426,88 @@ level above takes the new netlist, parasitics, GDS, LEF and timing views
 and should time every port path again with them. The abstract and the
 pins are unchanged, so the floorplan, the supply and the routing over the
 block stay as for release 1.2.
+
+14. Release 2.1, the grade with spare cells
+===========================================
+
+Release 2.1 is release 2.0 implemented again with 53 clusters of spare
+cells spread over the logic (specification, Section 19; record ``runs/2026-12-21-spare-design.rst``;
+not signed off yet),
+so that a fix found after tape-out can be made in the metal and via layers
+alone. Its function, RTL, constraints, pins, outline and targets are
+release 2.0's. ``make spare-all`` builds its views into ``build/g21`` with
+the targets of Section 9, and ``build/g21/spares.txt`` lists every spare
+with its kind, cluster, cell and place.
+
+.. table:: Spare cells
+
+   ============ ======================= =========== =========
+   Kind         Cell                    Per cluster All
+   ============ ======================= =========== =========
+   inverter     INVx2_ASAP7_75t_R       2           106
+   buffer       BUFx2_ASAP7_75t_R       1           53
+   AND2         AND2x2_ASAP7_75t_R      2           106
+   AND4         AND4x1_ASAP7_75t_R      2           106
+   OR2          OR2x2_ASAP7_75t_R       2           106
+   OR4          OR4x1_ASAP7_75t_R       1           53
+   NAND2        NAND2x1_ASAP7_75t_R     1           53
+   NAND4        NAND4xp75_ASAP7_75t_R   1           53
+   NOR2         NOR2x1_ASAP7_75t_R      1           53
+   NOR4         NOR4xp75_ASAP7_75t_R    1           53
+   AOI22        AOI22x1_ASAP7_75t_R     1           53
+   OAI22        OAI22x1_ASAP7_75t_R     1           53
+   XOR2         XOR2x2_ASAP7_75t_R      1           53
+   XNOR2        XNOR2x2_ASAP7_75t_R     1           53
+   scan flop    SDFHx1_ASAP7_75t_R      2           106
+   tie-high     TIEHIx1_ASAP7_75t_R     1           53
+   tie-low      TIELOx1_ASAP7_75t_R     4           212
+   all                                  25          1,325
+   ============ ======================= =========== =========
+
+The spares take 158.41 um2, 1.83% of release 2.0's cell area. Every input
+but a flop's clock pin is tied low by a tie-low of its cluster, no output is
+connected, the flops' clock pins are sinks of clk's ungated tree and the
+flops are in no scan chain. No logic cell outside the SRAM channels lies
+more than 20 um from a spare of each kind (18.93 um in the release layout).
+
+A fix in metal alone, as the specification's Section 19.9 gives it, keeps
+every cell in its place and changes wires and vias only: a used spare's
+inputs are taken off their tie and joined to the fix's nets, and a spare
+flop's data pin alone is joined, since its clock is already on the tree.
+Such a fix is signed off against release 2.1's final DEF with the base
+layers, ports, pins, pin order and outline kept.
+
+For the level above, release 2.1 changes the following against release
+2.0:
+
+.. table:: Views of release 2.1 against release 2.0
+
+   ============================== ===============================================
+   View                           Change
+   ============================== ===============================================
+   abstract (``ild.lef``)         none: the file equals release 2.0's (and so
+                                  release 1.2's), and ``make
+                                  spare-check-routed`` compares the pins and
+                                  outline
+   func and shift constraints     the same settings, written from the new
+                                  layout
+   timing views (``ild_*.lib``)   rewritten from the new layout; at an input
+                                  slew of 20 ps clk reaches its earliest and
+                                  latest sinks at 232.7 and 260.5 ps at SS
+                                  (release 2.0: 223.0 and 254.4), 165.9 and
+                                  192.0 ps at TT and 128.2 and 152.8 ps at FF
+   scan chain list                release 2.0's: eight chains of 8,253 scan
+                                  flops; the 106 spare flops are in none
+   netlist, DEF, SPEF, GDS        new: 60,133 logic cells with the spares,
+                                  8,783.0 um2
+   power and leakage              43.91 mW at TT under the workload at 900
+                                  MHz (release 2.0: 44.02 mW, sign-off);
+                                  leakage at SS of the cells 0.714 mW (own
+                                  report; release 2.0: 0.727 mW)
+   ============================== ===============================================
+
+The level above should time every port path again with the new views and
+balance its tree to the new insertion delay. The abstract, the pins and the
+supplies are unchanged, so the floorplan and the routing over the block
+stay as for releases 1.2 and 2.0. A later metal fix changes the netlist,
+DEF, SPEF, GDS and timing views again, and leaves the abstract as it is.

@@ -2466,7 +2466,42 @@ grid on M8 and M9 unchanged. Its steps, on release 2.1's final database:
 19.10 Results
 -------------
 
-.. (filled from the release run)
+The spare design, its trials and the development build are recorded in
+``runs/2026-12-21-spare-design.rst``. The results of release 2.1's layout,
+by the development sign-off run of 2026-12-21T08:47 on the development
+build and the project's checks on it, are listed below against their
+targets; a clean rebuild of commit 57d7612 gave the same final DEF. The
+release's clean rebuild and release run are open.
+
+.. table:: Results of release 2.1
+
+   ================================ ================================ ========================
+   Figure                           Target                           Measured
+   ================================ ================================ ========================
+   clk period                       1.111 ns                         1.111 ns
+   setup slack, func, SS            0 ps                             32.8 ps
+   hold slack, worst corner         0 ps                             7.5 ps (FF)
+   clock skew at SS on clk          80 ps at most                    29.7 ps
+   insertion delay at SS on clk     350 ps at most                   265.6 ps
+   SLVT share                       32% at most                      11.5%
+   cells and SRAMs at the start     46 +/- 0.5%                      45.6% (as release 2.0)
+   static IR drop (estimate)        3% per rail                      0.71% (5.0 mV)
+   router violations, DRC           0                                0, 0
+   spare clusters, cells            .                                53, 1,325
+   spare area                       87 to 173 um2                    158.41 um2 (1.83%)
+   distance to each kind            20 um at most; 64 um in the      18.93 um; 55.03 um
+                                    channels
+   abstract                         release 2.0's                    equal (byte for byte)
+   bench_bytes_per_cycle            32                               32
+   bench_instructions_per_cycle     4                                4
+   power, workload (estimate)       .                                43.91 mW at TT
+   ================================ ================================ ========================
+
+The skew and insertion delay are the target figures of Section 13.1
+(``make check-clock``), and the spare figures the spare check's (``make
+spare-check``) on the routed database. Release 2.0's bench passes on the
+grade's RTL with 100% of its lines and 99.6% of its branches covered, and
+catches 28 of 30 mutants (19 of 20 in control), as in release 2.0.
 
 20. References
 ==============
