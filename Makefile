@@ -488,10 +488,10 @@ ci-bench:
 # threads in all on the machine's 15 cores
 #                    threads  targets
 CI_JOB_bench       := 3       ci-bench
-CI_JOB_eco         := 2       ci-eco-bench ci-rec-design
+CI_JOB_eco         := 1       ci-eco-bench ci-rec-design
 CI_JOB_flow        := 4       ci-flow
 CI_JOB_grade-bench := 3       ci-grade-bench
-CI_JOB_grade-flow  := 2       ci-grade-flow
+CI_JOB_grade-flow  := 3       ci-grade-flow
 CI_JOBS            := bench eco flow grade-bench grade-flow
 CI_LOGS            := build/ci
 
@@ -1239,11 +1239,13 @@ ci-grade-bench: $(GRADE_BUILD)/sources.done
 # check and its bad cases, the placed netlist against the grade's RTL and
 # the early sign-off run; then release 2.1's spare stage and legalization
 # from the grade's stitched database, with the floorplan and scan check, the
-# spare check and their bad cases. One make builds each in order, because
-# two makes at once would build the same stages in the same folder.
+# spare check and the bad cases of both for the spares (the floorplan
+# check's other bad cases ran on the grade just before). One make builds
+# each in order, because two makes at once would build the same stages in
+# the same folder.
 ci-grade-flow: $(GRADE_BUILD)/sources.done
 	$(GRADE_MAKE) legalize check check-fails equivalence-placed early
-	$(SPARE_MAKE) legalize check check-fails check-spares-placed check-spares-fails
+	$(SPARE_MAKE) legalize check check-spares-placed check-spares-fails
 
 .PHONY: ci-grade-bench ci-grade-flow
 
