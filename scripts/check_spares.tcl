@@ -24,6 +24,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # The specification's figures (Section 19)
 # =============================================================================
 
+# The specification's table, kept apart from the spare stage's own on
+# purpose: a change to the stage's mix must fail here until Section 19.3
+# changes too.
 # kind  cell of the kit (RVT)  count in each cluster
 set mix {
   inv   INVx2       2
