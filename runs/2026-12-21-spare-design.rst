@@ -219,9 +219,67 @@ The early run on the placed DEF (``signoff run signoff/ild_spare.toml
 placement, exceptions, constrained and sdc passed, so no spare flop's clock
 pin is unclocked (SP-1).
 
-7. Not done here
+7. Clean rebuild: open
+======================
+
+The release wants one uninterrupted ``make signoff SIGNOFF_ARGS=--record``
+from a clean checkout, with ild-2.1 in its first round, and then the
+release run. Two were started in this session; neither ran to its end:
+
+* Commit 57d7612, from 09:17:12, in a clean clone with ``build`` linked to
+  an empty folder, beside the development sign-off run and two CI
+  rehearsals. It built all five layouts; their final DEFs were release
+  1.0's, 1.1's, 1.2's and 2.0's to the byte (7b34ffcf..., 556f5b02...,
+  32116087..., d79c5ac1...) and release 2.1's equal to the development
+  build's (eab5ad96...). Its check step then failed on a stamp race
+  between the checks' sub-makes (``mv: cannot stat
+  'build/ild/grt.stamp.new'``; finding SP-8), and the run was stopped by
+  its process group's id at 10:57. Commit bb73a78 mends the race.
+* Commit bb73a78, from 11:02:19, on a quiet machine. It had built releases
+  1.0 and 1.1 (both byte-equal again) and stood in release 1.2's
+  recovery, at the threshold swaps, at 11:40, when it was stopped by its
+  process group's id: the rest (the recovery's last steps, releases 2.0 and
+  2.1, the checks, two rounds of runs and the release run, about three
+  hours) would have ended after this session's last landing time.
+
+The rebuild and the release run stay open. A sign-off run holds up to
+12 GB, so the rounds keep to three runs at most with nothing heavy beside
+them, which this session's development work could not leave room for.
+
+8. CI
+=====
+
+CI's grade-flow job builds release 2.1's spare stage and legalization from
+the grade's stitched database after the grade's own steps, with the
+floorplan and scan check, the spare check on the legalized database and
+the spare bad cases of both (``make ci-grade-flow``). ``.ci/run`` on clean
+clones with an empty HOME:
+
+.. table:: CI rehearsals
+
+   ========== ============================================ ======== ==========================================
+   Commit     Load                                         Time     Longest jobs
+   ========== ============================================ ======== ==========================================
+   16df72a    beside a sign-off run and a simulator build  22.0 min grade flow 21.9, flow 20.5 min
+   bb73a78    quiet                                        21.5 min grade flow 21.4, flow 18.7, grade
+                                                                    bench 18.2 min
+   f06e6d2    quiet; grade flow 3 threads, eco 1           18.1 min flow 18.0, grade bench 17.0, grade
+                                                                    flow 16.9 min
+   ========== ============================================ ======== ==========================================
+
+Each passed. A rehearsal of commit 621b5f2, started at 10:09 beside the
+first clean rebuild, was stopped by its process group's id at 10:27 to
+leave that rebuild the machine. Commit f06e6d2 gives the grade's flow job the thread of the
+eco job, which ends first (6.5 minutes on one thread), and leaves release
+2.1's copies of the floorplan check's general bad cases (a turned SRAM,
+swapped pins), which the same job runs on the grade, to ``make
+spare-checks``. The 14 threads of the five jobs stay within the machine's
+15 cores. Release 2.1's equivalence check and early run were not needed in
+CI in place of the grade's, since the time stayed under 20 minutes.
+
+9. Not done here
 ================
 
-The release's own figures, its sign-off and its rebuild from a clean
-checkout are recorded with the release. The grids were judged by the
-distance and area alone; no fix was tried on the spares.
+The release's sign-off and its rebuild from a clean checkout are open
+(Section 7). The grids were judged by the distance and area alone; no fix
+was tried on the spares.

@@ -11,14 +11,18 @@ delivers up to four aligned, length-checked instructions to the decoders. A
 missing or wrong mark sends the stream through a serial length path, which
 decodes one instruction at a time, rewrites the marks and restarts the
 stream. The block is placed flat on ASAP7 in two speed grades: 800 MHz
-(1.25 ns at SS, releases 1.0 to 1.2) and 900 MHz (1.111 ns at SS, release
-2.0). Release 1.1 gives a near branch with a 66 prefix a 2-byte
+(1.25 ns at SS, releases 1.0 to 1.2) and 900 MHz (1.111 ns at SS, releases
+2.0 and 2.1). Release 1.1 gives a near branch with a 66 prefix a 2-byte
 displacement, as AMD64 processors do, and was made as a functional ECO on
 release 1.0's routed layout. Release 1.2 recovers power and cell area on
 release 1.1's routed layout, with the same function, pins, outline and
 clock tree. Release 2.0 is the 900 MHz grade: release 1.1's function with a
 shorter head loop, implemented anew from RTL in release 1.2's outline and
-with its pins, so that it takes release 1.2's place in the core.
+with its pins, so that it takes release 1.2's place in the core. Release
+2.1 is the grade's tape-out base: release 2.0's function, RTL, constraints,
+pins and outline, implemented again with 53 clusters of spare cells spread
+over the logic, so that a later fix can be made in the metal and via layers
+alone.
 
 ![Routed cells by unit](doc/images/ild_units.png)
 
@@ -32,7 +36,11 @@ Release 2.0's cells by unit and routed layout, from its release build
 (`make grade-picture`), are `doc/images/ild_900_units.png` and
 `doc/images/ild_900_routed.png`: the same floorplan, with 3,132 cells in
 the scan unit around the head loop's new selection, against 1,470
-synthesized in release 1.0.
+synthesized in release 1.0. Release 2.1's cells by unit, with its 53 spare
+clusters in mint and the tree and repair cells in brown (`make
+spare-picture`, from its development build), are
+`doc/images/ild_spare_units.png`; the grade's picture is drawn with the same
+brown.
 
 ## Targets and results
 
@@ -53,30 +61,37 @@ are the recovery's own targets. Release 2.0's column is run ild-900 of the
 `make signoff SIGNOFF_ARGS=--record` build of a clean clone of commit
 0f5ae38, started 2026-12-21T05:45 (record `runs/2026-12-21-release-2.0.rst`),
 with the project's own checks on that layout; its figures are at 1.111 ns,
-and the recovery's targets do not apply to it.
+and the recovery's targets do not apply to it. Release 2.1's column is
+its development build and the development sign-off run of 2026-12-21T08:47
+(`signoff/ild_spare.toml`), which passed every check but the record item,
+since the configuration has no recorded row yet, with the project's own
+checks on that layout (record `runs/2026-12-21-spare-design.rst`); a clean
+rebuild of commit 57d7612 gave the same release 2.1 DEF. Release 2.1 is not
+signed off yet (Status).
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 |
-|---|---|---|---|---|---|
-| clk period at SS | 1.25 ns; 1.111 ns for the 900 MHz grade | 1.25 ns | 1.25 ns | 1.25 ns | 1.111 ns |
-| Setup at SS, func (extracted, 5% OCV, 38 ps uncertainty) | slack >= 0 | 20.1 ps (TT 219.3, FF 299.2; shift 939 ps) | 19.3 ps (TT 218.9, FF 298.7; shift 938 ps) | 17.3 ps (TT 213.9, FF 300.1; shift 939 ps) | 29.6 ps at 1.111 ns (TT 174.3, FF 217.7; shift 946 ps) |
-| Hold, both modes, SS, TT and FF | slack >= 0 | 16.1 ps (FF; SS 41.1, TT 26.1) | 15.6 ps (FF; SS 41.1, TT 26.1) | 2.0 ps (FF; SS 10.3, TT 6.5) | 7.4 ps (FF; SS 21.1, TT 13.7) |
-| Throughput | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle (28.8 GB/s at 900 MHz) |
-| Latency, west to east | at most 10 cycles, fixed | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch |
-| Skew, insertion delay at SS on clk (specification 13.1, `make check-clock`) | 80 ps, 350 ps | 37.0 ps, 274.8 ps | 37.0 ps, 274.8 ps | 36.4 ps, 274.7 ps | 34.8 ps, 265.6 ps |
-| SLVT share | at most 32% of cells | 12.9% | 12.9% | 6.5% | 11.6% |
-| Size | about 50,000 instances, bar 75,000 | 52,599 cells synthesized, 8,253 registers; 64,241 placed | 64,280 placed (39 ECO gates); the patched RTL synthesizes to 48,183 | 62,045 placed (2,235 buffers fewer) | 50,076 cells synthesized, 8,259 registers; 58,983 placed |
-| Outline | rectangle 1.5:1, 46% start | 197.424 x 134.730 um (26,599 um2), 1.497:1, 45.9% at the start, 49.8% routed | unchanged, 49.9% routed | unchanged, 48.9% routed | unchanged (release 1.2's die fixed), 45.6% at the start, 49.0% routed |
-| Pins | west fetch, fills, restart; east slots, credits; south ring | every bus on its edge in bit order (pin table in the integration notes) | unchanged (abstract equal to release 1.0's) | unchanged (abstract equal to release 1.1's) | unchanged (abstract pins, outline and reserved tracks equal to release 1.2's) |
-| Static IR drop per rail | 3% | 0.63%, 4.4 mV (estimate: SRAM power estimated) | 0.63%, 4.4 mV (estimate) | 0.63%, 4.4 mV (estimate) | 0.71%, 5.0 mV (estimate) |
-| Manufacturability rules | trunks M6/M7, padding, every fourth M7 track empty | held in the routed database, reserved tracks open in the abstract (own reports) | held, the three new AND4 gates padded | held, every pin-dense cell padded, no shape on a reserved M7 track | held, 55 trunk nets on M6/M7, no shape on a reserved M7 track, every pin-dense cell padded |
-| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | 99.8% of lines, 99.3% of branches | release 1.1's bench and RTL | 100.0% of lines, 99.6% of branches (grade's RTL) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 in control (28 of 30 with the CONFIG timing case) | 28 of 30, 19 of 20 in control (on the patched RTL) | 28 of 30, 19 of 20 in control (release 1.1's bench) | 28 of 30, 19 of 20 in control (grade's RTL) |
-| Scan flush, reset state | every chain, no unknown control output | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known |
-| Delay buffers of the hold repairs (`make rec-count`) | release 1.2: at least 1,000 removed | not counted | 2,821 | 586 (2,235 removed) | 1,780 (`make grade-count`; a new implementation) |
-| Cell area | release 1.2: at most 8,796 um2 | 8,865.5 um2 | 8,868.98 um2 | 8,638.94 um2 | 8,660.24 um2 |
-| Leakage at SS of the cells, own report (`make rec-power`) | release 1.2: 40% below release 1.1 | 0.801 mW (1.832 with the SRAMs) | 0.800 mW (1.831 with the SRAMs) | 0.477 mW, 40.4% lower (1.508 with the SRAMs, 17.6% lower) | 0.727 mW (`make grade-power`; 1.759 with the SRAMs) |
-| Power at TT under the workload (sign-off) | release 1.2: below release 1.1 | 40.23 mW | 40.23 mW | 40.08 mW | 44.02 mW at 900 MHz |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Release 2.1 |
+|---|---|---|---|---|---|---|
+| clk period at SS | 1.25 ns; 1.111 ns for the 900 MHz grade | 1.25 ns | 1.25 ns | 1.25 ns | 1.111 ns | 1.111 ns |
+| Setup at SS, func (extracted, 5% OCV, 38 ps uncertainty) | slack >= 0 | 20.1 ps (TT 219.3, FF 299.2; shift 939 ps) | 19.3 ps (TT 218.9, FF 298.7; shift 938 ps) | 17.3 ps (TT 213.9, FF 300.1; shift 939 ps) | 29.6 ps at 1.111 ns (TT 174.3, FF 217.7; shift 946 ps) | 32.8 ps at 1.111 ns (TT 172.6, FF 224.6; shift 944 ps) |
+| Hold, both modes, SS, TT and FF | slack >= 0 | 16.1 ps (FF; SS 41.1, TT 26.1) | 15.6 ps (FF; SS 41.1, TT 26.1) | 2.0 ps (FF; SS 10.3, TT 6.5) | 7.4 ps (FF; SS 21.1, TT 13.7) | 7.5 ps (FF; SS 25.6, TT 13.8) |
+| Throughput | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle (28.8 GB/s at 900 MHz) | 32 bytes, 4 instructions per cycle (release 2.0's RTL) |
+| Latency, west to east | at most 10 cycles, fixed | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch |
+| Skew, insertion delay at SS on clk (specification 13.1, `make check-clock`) | 80 ps, 350 ps | 37.0 ps, 274.8 ps | 37.0 ps, 274.8 ps | 36.4 ps, 274.7 ps | 34.8 ps, 265.6 ps | 29.7 ps, 265.6 ps |
+| SLVT share | at most 32% of cells | 12.9% | 12.9% | 6.5% | 11.6% | 11.5% (spares counted) |
+| Size | about 50,000 instances, bar 75,000 | 52,599 cells synthesized, 8,253 registers; 64,241 placed | 64,280 placed (39 ECO gates); the patched RTL synthesizes to 48,183 | 62,045 placed (2,235 buffers fewer) | 50,076 cells synthesized, 8,259 registers; 58,983 placed | release 2.0's 50,076 synthesized cells; 60,133 placed, 1,325 of them spare cells |
+| Outline | rectangle 1.5:1, 46% start | 197.424 x 134.730 um (26,599 um2), 1.497:1, 45.9% at the start, 49.8% routed | unchanged, 49.9% routed | unchanged, 48.9% routed | unchanged (release 1.2's die fixed), 45.6% at the start, 49.0% routed | unchanged (release 2.0's), 45.6% at the start, 49.9% routed |
+| Pins | west fetch, fills, restart; east slots, credits; south ring | every bus on its edge in bit order (pin table in the integration notes) | unchanged (abstract equal to release 1.0's) | unchanged (abstract equal to release 1.1's) | unchanged (abstract pins, outline and reserved tracks equal to release 1.2's) | unchanged (abstract equal to release 2.0's) |
+| Static IR drop per rail | 3% | 0.63%, 4.4 mV (estimate: SRAM power estimated) | 0.63%, 4.4 mV (estimate) | 0.63%, 4.4 mV (estimate) | 0.71%, 5.0 mV (estimate) | 0.71%, 5.0 mV (estimate) |
+| Manufacturability rules | trunks M6/M7, padding, every fourth M7 track empty | held in the routed database, reserved tracks open in the abstract (own reports) | held, the three new AND4 gates padded | held, every pin-dense cell padded, no shape on a reserved M7 track | held, 55 trunk nets on M6/M7, no shape on a reserved M7 track, every pin-dense cell padded | held, 61 trunk nets on M6/M7, no shape on a reserved M7 track, every pin-dense cell padded, the spares' too |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | 99.8% of lines, 99.3% of branches | release 1.1's bench and RTL | 100.0% of lines, 99.6% of branches (grade's RTL) | 100.0% of lines, 99.6% of branches (grade's RTL) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 in control (28 of 30 with the CONFIG timing case) | 28 of 30, 19 of 20 in control (on the patched RTL) | 28 of 30, 19 of 20 in control (release 1.1's bench) | 28 of 30, 19 of 20 in control (grade's RTL) | 28 of 30, 19 of 20 in control (grade's RTL) |
+| Scan flush, reset state | every chain, no unknown control output | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known |
+| Delay buffers of the hold repairs (`make rec-count`) | release 1.2: at least 1,000 removed | not counted | 2,821 | 586 (2,235 removed) | 1,780 (`make grade-count`; a new implementation) | not counted |
+| Cell area | release 1.2: at most 8,796 um2 | 8,865.5 um2 | 8,868.98 um2 | 8,638.94 um2 | 8,660.24 um2 | 8,783.04 um2, 158.41 um2 of it spare cells |
+| Leakage at SS of the cells, own report (`make rec-power`) | release 1.2: 40% below release 1.1 | 0.801 mW (1.832 with the SRAMs) | 0.800 mW (1.831 with the SRAMs) | 0.477 mW, 40.4% lower (1.508 with the SRAMs, 17.6% lower) | 0.727 mW (`make grade-power`; 1.759 with the SRAMs) | 0.714 mW (`make spare-power`; 1.745 with the SRAMs) |
+| Power at TT under the workload (sign-off) | release 1.2: below release 1.1 | 40.23 mW | 40.23 mW | 40.08 mW | 44.02 mW at 900 MHz | 43.91 mW at 900 MHz |
+| Spare cells (`make spare-check`) | release 2.1: 1% to 2% of release 2.0's cell area, every logic cell within 20 um of each kind | none | none | none | none | 53 clusters of 25, 158.41 um2 (1.83%), 18.93 um at most |
 
 ## Status
 
@@ -94,7 +109,13 @@ passed every project check and signed each off again
 **signed off** at 1.111 ns: run 2026-12-21T06:34 gave
 SIGNOFF PASS with the release bars on its configuration
 (`signoff/ild_900.toml`), with nothing open, on the layout of the clean
-`make signoff` build of commit 0f5ae38 (`runs/2026-12-21-release-2.0.rst`). The RTL of release 1.0 is frozen
+`make signoff` build of commit 0f5ae38 (`runs/2026-12-21-release-2.0.rst`).
+Release 2.1, the grade with spare cells, is **not signed off yet**: its
+layout is built and every project check passes on it, and its development
+sign-off run of 2026-12-21T08:47 passed 29 checks and failed only the
+record item, which wants a row from a run with `--record`. Its uninterrupted
+clean `make signoff`, whose first round records that row, and its release
+run are open (`runs/2026-12-21-spare-design.rst`, Section 7). The RTL of release 1.0 is frozen
 (specification, Section 17.1); release 1.1's change stands only in the
 patch `eco/ild_1.1.patch`, which `make eco` applies to a copy, release
 1.2 changes only cells and wires, and release 2.0's RTL change stands only
@@ -148,11 +169,12 @@ Known weaknesses, none of which fails a check:
 ## Releases
 
 | Release | Sources signed off | Run | Verdict | Open |
-|---|---|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | commit e5d46c8, with the documents of commit 3e3f259 | 2026-12-20T13:39 (`--release`) on the clean rebuild of run 2026-12-20T12:52 | SIGNOFF PASS | nothing in `signoff/pending`; the known weaknesses above |
 | 1.1 | commit f649dd9 (ECO on release 1.0's layout) | run 2026-12-20T19:01 (`--release`, `signoff/ild_eco.toml`) on the clean rebuild of run 2026-12-20T18:28 | SIGNOFF PASS | nothing in `signoff/pending`; the known weaknesses above |
 | 1.2 | commit 752ad16 (recovery on release 1.1's layout) | run 2026-12-21T00:58 (`--release`, `signoff/ild_rec.toml`) on the build of run 2026-12-21T00:47 | SIGNOFF PASS | nothing in `tb/pending`; the known weaknesses above |
 | 2.0 | commit 0f5ae38 (the 900 MHz grade, from RTL, in release 1.2's outline and pins) | run 2026-12-21T06:34 (`--release`, `signoff/ild_900.toml`) on the build of run 2026-12-21T05:45 | SIGNOFF PASS | nothing in `tb/pending`; the known weaknesses above |
+| 2.1 | not yet (release 2.0 with spare cells, from its stitched database; sources at commit bb73a78) | development run 2026-12-21T08:47 (`signoff/ild_spare.toml`) on the development build | not signed off: 29 passed, record item failed for want of a recorded row | the clean `make signoff` with `--record` and the release run |
 
 A clean checkout of main's head on 2026-12-21 (commit ddd4c52) rebuilt
 releases 1.0, 1.1 and 1.2 to the byte and signed each off again
@@ -183,27 +205,32 @@ It makes the patched sources of releases 1.1 and 2.0 and the layout rules
 first, then runs the five jobs of the next table side by side, each with
 its own build and sign-off folders and a fixed thread count, 14 threads in
 all. `make ci` prints each job's log when that job ends, and fails when
-any job fails. `.ci/run` on a clean clone of commit 27ade09 with an empty
-HOME took 12.3 minutes, while two sign-off runs went on beside it; the
-grade's flow and release 1.0's flow were the longest jobs (12.2 and 12.1
-minutes).
+any job fails. `.ci/run` on a clean clone of commit f06e6d2 with an empty
+HOME, on a quiet machine, took 18.1 minutes; release 1.0's flow, the
+grade's bench and the grade's flow with release 2.1's spare stage were the
+longest jobs (18.0, 17.0 and 16.9 minutes). The same rehearsal of commit
+bb73a78, with two threads for the grade's flow and two for the eco job,
+took 21.5 minutes. On the machine of an earlier rehearsal, commit 27ade09
+(without release 2.1) took 12.3 minutes.
 
 | Job | Threads | What it runs |
 |---|---|---|
 | bench | 3 | the sign-off command's lock, design rules, every bench run, coverage and the mutants on release 1.0's configuration |
-| eco | 2 | lock, design rules and the patched bench of release 1.1 on its RTL, then lock and design rules on release 1.2's configuration |
+| eco | 1 | lock, design rules and the patched bench of release 1.1 on its RTL, then lock and design rules on release 1.2's configuration |
 | flow | 4 | release 1.0's flow to the routed netlist with the floorplan check and its bad cases, the equivalence check, the early sign-off run on the placed DEF, the routed-design checks and their bad cases, and the scan runs |
 | grade-bench | 3 | lock, design rules, every bench run, coverage and the mutants on the configuration of release 2.0, the 900 MHz speed grade (`signoff/ild_900.toml`) |
-| grade-flow | 2 | release 2.0's flow through global placement with the floorplan and scan check and its bad cases, the equivalence check of the placed netlist against its RTL and the early sign-off run on the placed DEF |
+| grade-flow | 3 | release 2.0's flow through global placement with the floorplan and scan check and its bad cases, the equivalence check of the placed netlist against its RTL and the early sign-off run on the placed DEF; then release 2.1's spare stage and legalization from the grade's stitched database, with the floorplan and scan check, the spare check on the legalized database and the bad cases of both for the spares |
 
 `make signoff` rebuilds every result from a clean checkout, from synthesis to
 the GDS and the hand-off views of release 1.0, then release 1.1's ECO on
-that layout, release 1.2's recovery on release 1.1's and release 2.0 from
-its own synthesis, runs the project's own checks on the four layouts, and
-then a whole run of the sign-off command on each configuration, two side by
-side (release 2.0 with release 1.0, then releases 1.1 and 1.2), and last
-compares release 2.0's worst endpoints with the project's own timing of it
-(`make grade-compare`).
+that layout, release 1.2's recovery on release 1.1's, release 2.0 from
+its own synthesis and release 2.1 from release 2.0's stitched database, runs
+the project's own checks on the five layouts, and then a whole run of the
+sign-off command on each configuration in two rounds, each run in its own
+folder (releases 2.1, 2.0 and 1.0 side by side, then releases 1.1 and 1.2),
+and last compares release 2.0's worst endpoints with the project's own
+timing of it (`make grade-compare`). A sign-off run holds up to 12 GB, so
+no round holds more than three and nothing heavy runs beside them.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves
 the figures.
 
@@ -240,6 +267,19 @@ timing of the routed layout one corner and mode a session as sign-off does
 (`grade-measure`), with the clock gates' paths (`grade-gates`).
 `make grade-picture` draws its cells by unit and its routed layout.
 
+`make spare-all` builds release 2.1 in `build/g21`: the spare stage
+(`flow/spares.tcl`, specification Section 19) adds 53 clusters of spare
+cells to the grade's stitched database, and the base flow's stages from
+legalization on run with the grade's settings; the spare list stands in
+`build/g21/spares.txt`. Any base-flow target runs on it as
+`make spare-TARGET`. `make spare-check` judges the spares on the routed
+database (count and area, each cluster's mix, ties, open outputs, the
+flops' clock and chains, fixed places outside the keep-outs, dont_touch and
+the distance from the logic to each kind), `make spare-checks` runs every
+check of release 2.1 with the bad cases of the spare check and of both
+chain counts, and `make spare-picture` draws its cells by unit with the
+spares marked.
+
 Other targets: `make all` (GDS in `build/ild/final.gds`, the final netlist,
 DEF and SPEF, and in `build/ild/views/` the LEF, the constraints of both
 modes, a Liberty view for each of SS, TT and FF and the scan chain list; the
@@ -262,8 +302,8 @@ inputs changes. The whole flow takes about four minutes at 8 threads.
 | `flow/`, `scripts/` | layout scripts, one per stage, and the project's own checks |
 | `eco/` | release 1.1: source patch and the ECO's scripts |
 | `recovery/` | release 1.2: the power and area recovery's scripts |
-| `grade/` | release 2.0: the 900 MHz grade's source patch and its design description's generator |
+| `grade/` | release 2.0: the 900 MHz grade's source patch and its design description's generator; release 2.1 adds only the spare stage (`flow/spares.tcl`) and its check (`scripts/check_spares.tcl`) |
 | `tools/` | tool-specific scripts and command lines |
-| `signoff/` | sign-off configurations of the four releases, locked limits |
+| `signoff/` | sign-off configurations of the five releases, locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
