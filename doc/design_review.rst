@@ -579,7 +579,7 @@ open.
        (builds and checks about 85 minutes, two rounds of whole runs of up
        to 58 minutes, the release run), and a run was seen at 12.0 GB, so
        two clean rebuilds, or a trial beside three runs, do not fit one
-       session or the memory.
+       day's work or the memory.
      - One recorded clean make signoff serves as the uninterrupted rebuild,
        ild-2.1 runs in its first round and its release run follows at once,
        three runs side by side at most.

@@ -224,7 +224,7 @@ pin is unclocked (SP-1).
 
 The release wants one uninterrupted ``make signoff SIGNOFF_ARGS=--record``
 from a clean checkout, with ild-2.1 in its first round, and then the
-release run. Two were started in this session; neither ran to its end:
+release run. Two were started on 2026-12-21; neither ran to its end:
 
 * Commit 57d7612, from 09:17:12, in a clean clone with ``build`` linked to
   an empty folder, beside the development sign-off run and two CI
@@ -240,11 +240,11 @@ release run. Two were started in this session; neither ran to its end:
   recovery, at the threshold swaps, at 11:40, when it was stopped by its
   process group's id: the rest (the recovery's last steps, releases 2.0 and
   2.1, the checks, two rounds of runs and the release run, about three
-  hours) would have ended after this session's last landing time.
+  hours) would have ended after the day's last landing time, 14:18.
 
 The rebuild and the release run stay open. A sign-off run holds up to
 12 GB, so the rounds keep to three runs at most with nothing heavy beside
-them, which this session's development work could not leave room for.
+them, which the day's development work could not leave room for.
 
 8. CI
 =====

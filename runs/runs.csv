@@ -47,4 +47,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,cell_um2,slvt_pct,reco
 2026-12-21T08:43,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,finish (release 2.1 second build),0.0,0,7.5,0,0,23804,8783,11.5,runs/2026-12-21-spare-design.rst
 2026-12-21T08:47,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,sign-off (release 2.1 development run on the second build; record item failed for want of a row),32.8,0,7.5,0,0,23804,8783,11.5,runs/2026-12-21-spare-design.rst
 2026-12-21T09:17,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,make signoff (clean clone of 57d7612; five layouts built; 1.0 to 2.0 DEFs equal to their releases; stopped in the check step by a stamp race),,,,,,,,,runs/2026-12-21-spare-design.rst
-2026-12-21T11:02,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,make signoff (clean clone of bb73a78; stopped by its process group id at 11:40 in release 1.2's recovery; no time left in the session for the runs),,,,,,,,,runs/2026-12-21-spare-design.rst
+2026-12-21T11:02,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,make signoff (clean clone of bb73a78; stopped by its process group id at 11:40 in release 1.2's recovery; no time left that day for the runs),,,,,,,,,runs/2026-12-21-spare-design.rst
