@@ -525,12 +525,14 @@ ci-job-%:
 # 2.0, the 900 MHz grade, from its own synthesis, and release 2.1 from the
 # grade's stitched database. The layouts are built one after the other, then
 # the project's checks run on them, and then the five sign-off runs go in
-# two rounds, each run in its own folder: releases 2.1, 2.0 and 1.0 side by
-# side, then 1.1 and 1.2. Release 2.1's checks follow the others, since its
-# power report reads the grade's workload dump, which the grade's checks
-# build. A run holds up to 12 GB, so the checks, whose
-# simulator builds take several more, do not run beside them, and no round
-# holds more than three.
+# three rounds, each run in its own folder: releases 2.1 and 2.0 side by
+# side, then 1.0 and 1.1, then 1.2. Release 2.1's checks follow the others,
+# since its power report reads the grade's workload dump, which the grade's
+# checks build. A run's main process holds up to 10.4 GB and its sessions a
+# few more, and three runs side by side once took the machine's 47 GB, so
+# that one run was stopped for want of memory: no round holds more than two,
+# and the checks, whose simulator builds take several more, do not run
+# beside them.
 SIGNOFF_JOBS ?= 4
 ECO_SIGNOFF_CONFIG := signoff/ild_eco.toml
 REC_SIGNOFF_CONFIG := signoff/ild_rec.toml
@@ -544,8 +546,9 @@ signoff:
 	$(MAKE) spare-all
 	$(MAKE) -j4 $(SIGNOFF_CHECKS)
 	$(MAKE) spare-checks
-	$(call signoff_runs,$(SPARE_SIGNOFF_CONFIG):ild-2.1 $(GRADE_SIGNOFF_CONFIG):ild-900 $(SIGNOFF_CONFIG):ild)
-	$(call signoff_runs,$(ECO_SIGNOFF_CONFIG):ild-1.1 $(REC_SIGNOFF_CONFIG):ild-1.2)
+	$(call signoff_runs,$(SPARE_SIGNOFF_CONFIG):ild-2.1 $(GRADE_SIGNOFF_CONFIG):ild-900)
+	$(call signoff_runs,$(SIGNOFF_CONFIG):ild $(ECO_SIGNOFF_CONFIG):ild-1.1)
+	$(call signoff_runs,$(REC_SIGNOFF_CONFIG):ild-1.2)
 	$(MAKE) grade-compare grade-compare-fails GRADE_SIGNOFF_RUN=build/signoff/ild-900
 
 # $(call signoff_runs,CONFIG:NAME ...): sign-off runs side by side, each in

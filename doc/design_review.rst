@@ -49,8 +49,8 @@ tables against the trial. Its faults are GR-1 to GR-11.
 The spare cells of release 2.1 (the stage, its ties and clock, both chain
 counts, CI and the clean rebuild) were reviewed as a plan against the flow,
 the checks and CI before any work; its faults are SP-1 to SP-6. SP-7 was
-found in the first build of release 2.1, and SP-8 in the first clean
-``make signoff`` with it.
+found in the first build of release 2.1, SP-8 in the first clean
+``make signoff`` with it, and SP-9 in the third.
 
 The findings, their fixes and the test or run that covers each are listed in
 the next table. Bench runs are named by their plusargs, and layout runs by
@@ -629,6 +629,19 @@ open.
      - Eight makes side by side on the rules' stamp, three rounds: 7 of 24
        failed with the old rule, none with the new; the clean ``make
        signoff`` of release 2.1 (open until it has run).
+   * - SP-9
+     - serious
+     - Rebuild. The third clean ``make signoff`` with release 2.1 (commit
+       f0c2b16, from 12:44:54 on a quiet machine) built and checked the
+       five layouts in two hours and started its first round of three
+       sign-off runs at 14:47. At 15:30 the machine had 1.2 GB of its 47 GB
+       left, and the kernel stopped the largest process for want of memory:
+       run ild-2.1's main process (10.4 GB resident), 2,602 s in. SP-4's
+       bound of three runs counted a run's 12 GB without the sessions that
+       it starts.
+     - Rounds of two runs at most: releases 2.1 and 2.0, then 1.0 and 1.1,
+       then 1.2; the release run of 2.1 beside the last round.
+     - The next clean ``make signoff`` (open until it has run).
 
 2. Figures found sound
 ======================

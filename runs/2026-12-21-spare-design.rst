@@ -224,7 +224,7 @@ pin is unclocked (SP-1).
 
 The release wants one uninterrupted ``make signoff SIGNOFF_ARGS=--record``
 from a clean checkout, with ild-2.1 in its first round, and then the
-release run. Two were started on 2026-12-21; neither ran to its end:
+release run. Three were started on 2026-12-21; none ran to its end:
 
 * Commit 57d7612, from 09:17:12, in a clean clone with ``build`` linked to
   an empty folder, beside the development sign-off run and two CI
@@ -242,9 +242,15 @@ release run. Two were started on 2026-12-21; neither ran to its end:
   2.1, the checks, two rounds of runs and the release run, about three
   hours) would have ended after the day's last landing time, 14:18.
 
-The rebuild and the release run stay open. A sign-off run holds up to
-12 GB, so the rounds keep to three runs at most with nothing heavy beside
-them, which the day's development work could not leave room for.
+* Commit f0c2b16, from 12:44:54, on a quiet machine. It built and
+  checked the five layouts (every DEF equal as above) and started the first
+  round of three runs at 14:47; at 15:30 the kernel stopped run ild-2.1
+  for want of memory (finding SP-9), and make stopped after the round. The
+  release record (``runs/2026-12-21-release-2.1.rst``) gives it and the
+  runs made by hand on that build.
+
+``make signoff`` now runs rounds of two runs at most (SP-9). The
+uninterrupted rebuild stays open.
 
 8. CI
 =====

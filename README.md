@@ -226,11 +226,13 @@ the GDS and the hand-off views of release 1.0, then release 1.1's ECO on
 that layout, release 1.2's recovery on release 1.1's, release 2.0 from
 its own synthesis and release 2.1 from release 2.0's stitched database, runs
 the project's own checks on the five layouts, and then a whole run of the
-sign-off command on each configuration in two rounds, each run in its own
-folder (releases 2.1, 2.0 and 1.0 side by side, then releases 1.1 and 1.2),
-and last compares release 2.0's worst endpoints with the project's own
-timing of it (`make grade-compare`). A sign-off run holds up to 12 GB, so
-no round holds more than three and nothing heavy runs beside them.
+sign-off command on each configuration in three rounds, each run in its own
+folder (releases 2.1 and 2.0 side by side, then releases 1.0 and 1.1, then
+release 1.2), and last compares release 2.0's worst endpoints with the
+project's own timing of it (`make grade-compare`). A sign-off run's main
+process holds up to 10.4 GB and its sessions a few more; three side by side
+once took the machine's 47 GB, and one of them was stopped for want of
+memory, so no round holds more than two and nothing heavy runs beside them.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves
 the figures.
 
