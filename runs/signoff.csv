@@ -44,6 +44,21 @@ ild-1.2,setup_slack_ns,0.017328
 ild-1.2,synth_cells,48183
 ild-1.2,timed_endpoints,35298
 ild-1.2,wire_length_um,536727
+ild-2.1,bench_bytes_per_cycle,32
+ild-2.1,bench_instructions_per_cycle,4
+ild-2.1,cell_area_um2,8783.04
+ild-2.1,core_area_um2,23803.8
+ild-2.1,die_area_um2,26598.9
+ild-2.1,excepted_endpoints,404
+ild-2.1,exceptions,10
+ild-2.1,hold_slack_ns,0.007525
+ild-2.1,max_delays_ns,1.25
+ild-2.1,period_ns,1.111
+ild-2.1,power_mw,43.9118
+ild-2.1,setup_slack_ns,0.032843
+ild-2.1,synth_cells,50076
+ild-2.1,timed_endpoints,35322
+ild-2.1,wire_length_um,501485
 ild-900,bench_bytes_per_cycle,32
 ild-900,bench_instructions_per_cycle,4
 ild-900,cell_area_um2,8660.24
