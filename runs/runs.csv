@@ -48,3 +48,9 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,cell_um2,slvt_pct,reco
 2026-12-21T08:47,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,sign-off (release 2.1 development run on the second build; record item failed for want of a row),32.8,0,7.5,0,0,23804,8783,11.5,runs/2026-12-21-spare-design.rst
 2026-12-21T09:17,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,make signoff (clean clone of 57d7612; five layouts built; 1.0 to 2.0 DEFs equal to their releases; stopped in the check step by a stamp race),,,,,,,,,runs/2026-12-21-spare-design.rst
 2026-12-21T11:02,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,make signoff (clean clone of bb73a78; stopped by its process group id at 11:40 in release 1.2's recovery; no time left that day for the runs),,,,,,,,,runs/2026-12-21-spare-design.rst
+2026-12-21T12:44,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,make signoff (clean clone of f0c2b16; five layouts built and 1.0 to 2.0 DEFs equal to their releases; checks passed; the first round of three runs ran out of memory and the kernel stopped ild-2.1 at 15:30),,,,,,,,,runs/2026-12-21-release-2.1.rst
+2026-12-21T14:47,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,sign-off (release 2.0 rebuilt from f0c2b16; DEF equal),29.6,0,7.4,0,0,23804,8660,11.6,runs/2026-12-21-release-2.1.rst
+2026-12-21T14:47,2026-12-20T05:33,sign-off (release 1.0 rebuilt from f0c2b16; DEF equal),20.1,0,16.1,0,0,23804,8865,12.9,runs/2026-12-21-release-2.1.rst
+2026-12-21T16:04,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,sign-off --record (release 2.1 on the clean build of f0c2b16; started by hand after the stopped round),32.8,0,7.5,0,0,23804,8783,11.5,runs/2026-12-21-release-2.1.rst
+2026-12-21T16:09,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.1 rebuilt from f0c2b16; DEF equal; started by hand after the stopped round),19.3,0,15.6,0,0,23804,8869,12.9,runs/2026-12-21-release-2.1.rst
+2026-12-21T17:22,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,sign-off --release (release 2.1; layout of run 16:04),32.8,0,7.5,0,0,23804,8783,11.5,runs/2026-12-21-release-2.1.rst
