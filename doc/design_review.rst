@@ -583,7 +583,10 @@ open.
      - One recorded clean make signoff serves as the uninterrupted rebuild,
        ild-2.1 runs in its first round and its release run follows at once,
        three runs side by side at most.
-     - The release record's run times (open until the release).
+     - The clean ``make signoff`` of commit f0c2b16
+       (``runs/2026-12-21-release-2.1.rst``): builds and checks of the five
+       layouts in two hours; its first round of three runs ran the machine
+       out of memory, whose fix is SP-9.
    * - SP-5
      - minor
      - Spares. dont_touch does not stop detailed placement, which the clock
@@ -627,8 +630,9 @@ open.
        shell's process id, before comparing; the stamps' contents and
        dates are as before.
      - Eight makes side by side on the rules' stamp, three rounds: 7 of 24
-       failed with the old rule, none with the new; the clean ``make
-       signoff`` of release 2.1 (open until it has run).
+       failed with the old rule, none with the new; the check step of the
+       clean ``make signoff`` of commit f0c2b16 passed
+       (``runs/2026-12-21-release-2.1.rst``).
    * - SP-9
      - serious
      - Rebuild. The third clean ``make signoff`` with release 2.1 (commit

@@ -431,8 +431,9 @@ block stay as for release 1.2.
 ===========================================
 
 Release 2.1 is release 2.0 implemented again with 53 clusters of spare
-cells spread over the logic (specification, Section 19; record ``runs/2026-12-21-spare-design.rst``;
-not signed off yet),
+cells spread over the logic (specification, Section 19; records ``runs/2026-12-21-spare-design.rst``
+and ``runs/2026-12-21-release-2.1.rst``; signed off by the release run of
+2026-12-21T17:22),
 so that a fix found after tape-out can be made in the metal and via layers
 alone. Its function, RTL, constraints, pins, outline and targets are
 release 2.0's. ``make spare-all`` builds its views into ``build/g21`` with

@@ -2467,11 +2467,13 @@ grid on M8 and M9 unchanged. Its steps, on release 2.1's final database:
 -------------
 
 The spare design, its trials and the development build are recorded in
-``runs/2026-12-21-spare-design.rst``. The results of release 2.1's layout,
-by the development sign-off run of 2026-12-21T08:47 on the development
-build and the project's checks on it, are listed below against their
-targets; a clean rebuild of commit 57d7612 gave the same final DEF. The
-release's clean rebuild and release run are open.
+``runs/2026-12-21-spare-design.rst``, its clean rebuild and sign-off in
+``runs/2026-12-21-release-2.1.rst``. The results of release 2.1's layout,
+by its recorded sign-off run of 2026-12-21T16:04 on the clean ``make
+signoff`` build of commit f0c2b16 and the project's checks on it, are
+listed below against their targets; they equal those of the development
+build. Release 2.1 is signed off: the release run of
+2026-12-21T17:22 gave SIGNOFF PASS.
 
 .. table:: Results of release 2.1
 

@@ -62,12 +62,11 @@ are the recovery's own targets. Release 2.0's column is run ild-900 of the
 0f5ae38, started 2026-12-21T05:45 (record `runs/2026-12-21-release-2.0.rst`),
 with the project's own checks on that layout; its figures are at 1.111 ns,
 and the recovery's targets do not apply to it. Release 2.1's column is
-its development build and the development sign-off run of 2026-12-21T08:47
-(`signoff/ild_spare.toml`), which passed every check but the record item,
-since the configuration has no recorded row yet, with the project's own
-checks on that layout (record `runs/2026-12-21-spare-design.rst`); a clean
-rebuild of commit 57d7612 gave the same release 2.1 DEF. Release 2.1 is not
-signed off yet (Status).
+run ild-2.1 of 2026-12-21T16:04 (`signoff/ild_spare.toml`, with
+`--record`) on the clean `make signoff` build of commit f0c2b16, with the
+project's own checks on that layout (record
+`runs/2026-12-21-release-2.1.rst`); its figures equal those of the
+development build (`runs/2026-12-21-spare-design.rst`).
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Release 2.1 |
 |---|---|---|---|---|---|---|
@@ -110,12 +109,15 @@ passed every project check and signed each off again
 SIGNOFF PASS with the release bars on its configuration
 (`signoff/ild_900.toml`), with nothing open, on the layout of the clean
 `make signoff` build of commit 0f5ae38 (`runs/2026-12-21-release-2.0.rst`).
-Release 2.1, the grade with spare cells, is **not signed off yet**: its
-layout is built and every project check passes on it, and its development
-sign-off run of 2026-12-21T08:47 passed 29 checks and failed only the
-record item, which wants a row from a run with `--record`. Its uninterrupted
-clean `make signoff`, whose first round records that row, and its release
-run are open (`runs/2026-12-21-spare-design.rst`, Section 7). The RTL of release 1.0 is frozen
+Release 2.1, the grade with spare cells, is **signed off** at 1.111 ns:
+run 2026-12-21T17:22 gave SIGNOFF PASS with the release bars on its
+configuration (`signoff/ild_spare.toml`), with nothing open, on the layout
+of the clean `make signoff` build of commit f0c2b16
+(`runs/2026-12-21-release-2.1.rst`). That build's first round of three
+sign-off runs ran the machine out of memory, and the kernel stopped release
+2.1's run, so its recorded run and the release run were started by hand on
+the same build with the recipe's commands; `make signoff` now runs two at a
+time, and its uninterrupted run by make alone is still open. The RTL of release 1.0 is frozen
 (specification, Section 17.1); release 1.1's change stands only in the
 patch `eco/ild_1.1.patch`, which `make eco` applies to a copy, release
 1.2 changes only cells and wires, and release 2.0's RTL change stands only
@@ -174,12 +176,14 @@ Known weaknesses, none of which fails a check:
 | 1.1 | commit f649dd9 (ECO on release 1.0's layout) | run 2026-12-20T19:01 (`--release`, `signoff/ild_eco.toml`) on the clean rebuild of run 2026-12-20T18:28 | SIGNOFF PASS | nothing in `signoff/pending`; the known weaknesses above |
 | 1.2 | commit 752ad16 (recovery on release 1.1's layout) | run 2026-12-21T00:58 (`--release`, `signoff/ild_rec.toml`) on the build of run 2026-12-21T00:47 | SIGNOFF PASS | nothing in `tb/pending`; the known weaknesses above |
 | 2.0 | commit 0f5ae38 (the 900 MHz grade, from RTL, in release 1.2's outline and pins) | run 2026-12-21T06:34 (`--release`, `signoff/ild_900.toml`) on the build of run 2026-12-21T05:45 | SIGNOFF PASS | nothing in `tb/pending`; the known weaknesses above |
-| 2.1 | not yet (release 2.0 with spare cells, from its stitched database; sources at commit bb73a78) | development run 2026-12-21T08:47 (`signoff/ild_spare.toml`) on the development build | not signed off: 29 passed, record item failed for want of a recorded row | the clean `make signoff` with `--record` and the release run |
+| 2.1 | commit f0c2b16 (release 2.0 with spare cells, from its stitched database) | run 2026-12-21T17:22 (`--release`, `signoff/ild_spare.toml`) on the build of run 2026-12-21T16:04 | SIGNOFF PASS | nothing in `tb/pending`; `make signoff` by make alone, end to end; the known weaknesses above |
 
 A clean checkout of main's head on 2026-12-21 (commit ddd4c52) rebuilt
 releases 1.0, 1.1 and 1.2 to the byte and signed each off again
 (`runs/2026-12-21-clean-rebuild.rst`), and a clean checkout of commit
-0f5ae38 rebuilt them again with release 2.0 (`runs/2026-12-21-release-2.0.rst`).
+0f5ae38 rebuilt them again with release 2.0 (`runs/2026-12-21-release-2.0.rst`),
+and a clean checkout of commit f0c2b16 rebuilt the four again to the byte
+with release 2.1 (`runs/2026-12-21-release-2.1.rst`).
 Before that, a clean checkout of commit cf0d254 rebuilt release 1.0's layout to the
 byte and release 1.1's on it, and release 1.2's recovery was redone in that
 build at commit 752ad16 from its resize step (records
@@ -210,8 +214,9 @@ HOME, on a quiet machine, took 18.1 minutes; release 1.0's flow, the
 grade's bench and the grade's flow with release 2.1's spare stage were the
 longest jobs (18.0, 17.0 and 16.9 minutes). The same rehearsal of commit
 bb73a78, with two threads for the grade's flow and two for the eco job,
-took 21.5 minutes. On the machine of an earlier rehearsal, commit 27ade09
-(without release 2.1) took 12.3 minutes.
+took 21.5 minutes. CI's own run of commit f0c2b16, the same jobs, passed
+in 19.1 minutes (1,146 s). On the machine of an earlier rehearsal, commit
+27ade09 (without release 2.1) took 12.3 minutes.
 
 | Job | Threads | What it runs |
 |---|---|---|
