@@ -409,12 +409,17 @@ returns 0 or a count of events after the clear, never an older count.
 
 A write to CONFIG takes effect in the core within 4 ring_clk cycles. It
 takes effect no earlier than the third clk edge after the ring_clk edge that
-follows the write's edge, so a block accepted at the first or second clk edge
-after that ring_clk edge still uses the previous value.
-Force serial takes effect at the next redirected block and then keeps every
-block in serial mode until it is cleared and a redirected block arrives.
-The check enables apply to blocks accepted after they take effect. The
-testbench changes CONFIG only while no block is in flight.
+follows the write's edge, so a redirected block accepted at the first or
+second clk edge after that ring_clk edge still takes the previous force
+serial value. Force serial takes effect at the next redirected block and then
+keeps every block in serial mode until it is cleared and a redirected block
+arrives.
+
+Each check enable applies from the moment it takes effect. The parity check
+applies to the words checked from then on, and the length check to the slot
+groups checked and the heads probed from then on, so a block in flight can
+meet either value. The testbench changes CONFIG only while no block is in
+flight.
 
 10. Resets
 ==========
