@@ -304,13 +304,15 @@ whose mark is missing (for example before an unmapped page) does not stall.
 
 When no further block is accepted, restart_valid rises after edge
 max(g+3, m+12) at the latest, where g is the edge at which the decoders
-sample the group holding the stream's previous instruction (none for the
-first instruction of a stream) and m is the edge at which the last block was
-accepted. If a later block supplies an end mark
-after the decoded end first, that instruction is issued and the length check
-raises a wrong mark at the same address instead. Which of the two counters
-advances is then free, and the instructions presented are the same. With the
-length check disabled, the head waits for an end mark or 15 bytes.
+sample the last group presented before the instruction, of its own stream or
+an older one, and m is the edge at which the last block was accepted. The
+bound is max(g+4, m+13) when the instruction is the first of a stream whose
+block follows bytes of an older stream in the window. If a later block
+supplies an end mark after the decoded end first, that instruction is issued
+and the length check raises a wrong mark at the same address instead. Which
+of the two counters advances is then free, and the instructions presented
+are the same. With the length check disabled, the head waits for an end mark
+or 15 bytes.
 
 7.3 Answer
 ----------

@@ -465,16 +465,20 @@ the bytes present is exact, whatever the stale bytes past the count hold.
 With correct marks a whole instruction always has its end, so the probe
 raises nothing in normal operation.
 
-When the bytes present end just after the previous group leaves, i is that
-group's S3 edge, and restart_valid rises after the edge at which the decoders
-sample that group plus 3. When the last bytes arrive later, a block accepted
-at edge m is in the window at m+2, n is m+3 and restart_valid rises after
-m+10, or after m+12 when a probe with the old count was still running. The
-interface states the later of the two bounds. If more bytes arrive first and
-bring an end after the decoded end, the scan issues that instruction and the
-checker raises a wrong mark at the same address, so which counter advances
-depends on the arrival. With the length check disabled the marks are trusted
-and no probe runs.
+When the bytes present end just after the group before the instruction
+leaves, i is that group's S3 edge, and restart_valid rises after the edge at
+which the decoders sample that group plus 3. That group is the last one
+presented before the instruction, of its own stream or an older one. When the
+last bytes arrive later, a block accepted at edge m is in the window at m+2,
+n is m+3 and restart_valid rises after m+10, or after m+12 when a probe with
+the old count was still running. When the instruction is the first of a
+stream whose block follows bytes of an older stream in the window, the dead
+bytes before the block's entry cost one more cycle (Section 5.2), and each
+bound grows by one. The interface states the later of the two bounds in each
+case. If more bytes arrive first and bring an end after the decoded end, the
+scan issues that instruction and the checker raises a wrong mark at the same
+address, so which counter advances depends on the arrival. With the length
+check disabled the marks are trusted and no probe runs.
 
 6. Crossbar
 ===========
