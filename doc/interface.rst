@@ -164,8 +164,9 @@ following cases.
   clears wait;
 * while the block FIFO could not hold every block already in flight.
 
-While a restart is pending, fetch_ready stays 1 and every block that does not
-answer the restart is accepted and dropped (Section 7).
+While a restart is pending, fetch_ready is 1 except in the first two cycles
+of the restart and while two or more fill clears wait. Every block that does
+not answer the restart is accepted and dropped (Section 7).
 
 5.2 Streams
 -----------

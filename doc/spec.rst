@@ -1140,7 +1140,9 @@ as soon as rst_n falls (interface Section 5.1). The register is loaded high
 when the initialization sweep is over, fetch_hold is low (Section 3.3), and
 the FIFO has room for all blocks that could still arrive (Section 15.2).
 Dropped and squashed blocks are counted, so during a pending restart the FIFO
-stays empty and fetch_ready stays high.
+stays empty. fetch_ready is then high except in the first two cycles of the
+restart, when it is still loaded from the FIFO's count before the kill
+empties the FIFO, and while two or more fill clears wait.
 
 The counter events are pulsed from registers. A parity error, or a way hit
 that is not one-hot, is counted at M2 for each block that is not dropped,
