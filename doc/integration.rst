@@ -201,8 +201,9 @@ clk and then raises fetch_ready. The four-state run of the routed netlist
 sees fetch_ready high 260 cycles after rst_n rises (``make reset-x-netlist``).
 The first fetch block is accepted at the first edge of clk at which
 fetch_valid and fetch_ready are both high. Fills and credit returns are
-ignored until then, and the credit counter restarts at 8. slot_valid and
-restart_valid are 0 from the first edge of clk with rst_n low.
+ignored until the edge at which fetch_ready is first loaded high, which takes
+them, and the credit counter restarts at 8. slot_valid and restart_valid are
+0 from the first edge of clk with rst_n low.
 
 After ring_rst_n rises, the first ring packet taken is the one sampled at the
 third rising edge of ring_clk, and ring_out_valid is 0 until then. The core

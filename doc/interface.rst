@@ -254,7 +254,7 @@ Seen at the ports, the number of groups presented since the end of the core
 reset minus the number of credit returns never exceeds CREDITS. A credit
 return while the block holds all CREDITS credits is ignored and counted as a
 protocol error. Credit returns are ignored from the assertion of rst_n until
-fetch_ready first rises after it.
+the edge at which fetch_ready is first loaded high after it, which takes them.
 
 6.3 Latency and throughput
 --------------------------
@@ -351,7 +351,8 @@ fill_valid is sampled at every edge of clk, with no handshake. A fill names a
 64-byte line by its set (fill_set, address bits [13:6]) and way (fill_way).
 It clears the stored marks of both 32-byte halves of that line, and the
 cleared words read as missing. Fills are ignored from the assertion of rst_n
-until fetch_ready first rises after it.
+until the edge at which fetch_ready is first loaded high after it, which takes
+them.
 
 The fetch unit guarantees that a block of the filled line accepted before the
 fill's edge carries the old bytes, and one accepted at or after it carries the
@@ -435,9 +436,11 @@ low, slot_valid and restart_valid are 0. The pipeline, the byte queue, the
 credit counter (to CREDITS) and the core's error counters are cleared. After
 rst_n rises, the block writes every stored mark word to zero (256 cycles),
 with fetch_ready still 0, and then raises fetch_ready. Fills and credit
-returns are ignored throughout. The ring domain keeps CONFIG, and the core
-requests it again, so the core uses the ring's CONFIG when fetch_ready rises.
-The ring registers then read counts from zero within 64 ring_clk cycles.
+returns are ignored from the assertion of rst_n until the edge at which
+fetch_ready is first loaded high, which takes them. The ring domain keeps
+CONFIG, and the core requests it again, so the core uses the ring's CONFIG
+when fetch_ready rises. The ring registers then read counts from zero within
+64 ring_clk cycles.
 
 10.2 Ring reset alone
 ---------------------

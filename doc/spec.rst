@@ -193,8 +193,9 @@ The sweep starts at the first edge with the synchronized core reset asserted.
 In the k-th cycle after that reset is released, word k of all eight SRAMs is
 written with zero, for k from 0 to 255. fetch_ready rises at the edge after
 the last sweep write lands, 257 edges after the first cycle out of reset.
-Rewrites are refused while the sweep runs, and fills are ignored until
-fetch_ready rises, because the sweep leaves all lines cleared anyway.
+Rewrites are refused while the sweep runs. Fills are ignored, because the
+sweep leaves all lines cleared anyway, until the edge at which fetch_ready is
+first loaded high, which takes them.
 Queued clears and a held rewrite are discarded by the reset. A write that is
 already under way when the reset asserts may still land, and the sweep
 overwrites it.
