@@ -409,7 +409,11 @@ are cleared by a write of any value. Unused addresses read 0 and ignore writes.
 Only blocks that are not dropped are counted. Events from the core reach the
 ring registers through a continuous snapshot of the core counters, so a read
 returns a count that is at most 64 ring_clk cycles old. A read after a clear
-returns 0 or a count of events after the clear, never an older count.
+returns 0 or a count of events after the clear, never an older count. An
+event within four clk cycles of the clear's edge, before or after it, may be
+counted after the clear or lost. Protocol errors that meet in one cycle are
+counted in turn, so for them this window reaches further before the clear's
+edge.
 
 A write to CONFIG takes effect in the core within 4 ring_clk cycles. It
 takes effect no earlier than the third clk edge after the ring_clk edge that

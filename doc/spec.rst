@@ -1224,8 +1224,13 @@ stale flag is cleared when the next request is launched. That request
 reaches the core at least one ring_clk period after the clear's toggle, which
 crosses through a synchronizer of the same depth, so its snapshot holds the
 cleared count. Any number of clears in any spacing thus leaves a read at 0 or
-at a count of later events. Events in the 2 to 3 clk cycles after the clear's
-edge can be lost, as the interface allows.
+at a count of later events. The core clears the counter two to four clk
+cycles after the clear's edge, and counts an event two to four clk cycles
+after the edge that causes it (the block's accept, the credit return or the
+restart's rise), later while protocol errors that met in one cycle are pulsed
+in turn (Section 9). An event within four clk cycles of the clear's edge,
+before or after it, can therefore be counted after the clear or lost, as the
+interface allows.
 
 The age of the count that a read returns is given below.
 
