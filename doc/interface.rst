@@ -266,8 +266,9 @@ boundaries, with at least one credit held, presents its first instruction in
 the slot group sampled at edge n+8.
 
 The peak rate is four instructions and 32 bytes per cycle (25.6 GB/s at
-800 MHz). The block sustains it on a stream of valid-marked instructions when
-credits are returned without delay.
+800 MHz). With WINDOW_BYTES 64 the block sustains it on a stream of
+valid-marked instructions of one length when credits are returned without
+delay. Streams of mixed lengths, and smaller windows, can run below it.
 
 7. Restart interface
 ====================
