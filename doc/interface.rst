@@ -443,9 +443,10 @@ rst_n rises, the block writes every stored mark word to zero (256 cycles),
 with fetch_ready still 0, and then raises fetch_ready. Fills and credit
 returns are ignored from the assertion of rst_n until the edge at which
 fetch_ready is first loaded high, which takes them. The ring domain keeps
-CONFIG, and the core requests it again, so the core uses the ring's CONFIG
-when fetch_ready rises. The ring registers then read counts from zero within
-64 ring_clk cycles.
+CONFIG, and the core requests it again, so the core uses, when fetch_ready
+rises, the CONFIG written four or more ring_clk cycles before, and a later
+write takes effect as Section 9.2 gives. The ring registers then read counts
+from zero within 64 ring_clk cycles.
 
 10.2 Ring reset alone
 ---------------------
@@ -512,8 +513,10 @@ address or resource.
    counter clear then read                 0 or a count of events after the clear
    two or more clears of one counter in    0 or a count of events after the last clear,
    quick succession, then read             whatever snapshot was in flight
-   CONFIG write then core reset            the core requests CONFIG again and uses the
-                                           written value
+   CONFIG write then core reset            the core requests CONFIG again and uses, when
+                                           fetch_ready rises, the CONFIG written four or
+                                           more ring_clk cycles before, and a later write
+                                           takes effect as Section 9.2 gives
    CONFIG write then ring reset            CONFIG and the core's copy return to 32'h3
    ======================================= ===============================================
 
