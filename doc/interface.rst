@@ -180,10 +180,15 @@ the first after fetch_flush, must carry fetch_redirect.
 
 fetch_exit_valid and fetch_exit_byte mark the last byte of a predicted-taken
 branch. The instruction that ends at that byte is the last instruction issued
-from the stream, and the rest of the block is discarded. The next accepted
-block must carry fetch_redirect. A branch that crosses two blocks is sent as
-both blocks, with the exit in the second. The exit byte must lie at or after
-the entry byte when both are given in one block.
+from the stream, and the rest of the block is discarded. An exit byte that a
+predictor alias places inside an instruction cuts that instruction there. It
+is presented with its bytes up to the exit byte as the last instruction of
+the stream, and with the length check enabled a pass outside serial mode
+first raises a wrong mark at it (Section 7.1), so every pass over such an
+exit restarts. The next accepted block must carry fetch_redirect. A branch
+that crosses two blocks is sent as both blocks, with the exit in the second.
+The exit byte must lie at or after the entry byte when both are given in one
+block.
 
 When a redirected block follows a block without an exit, the instructions
 of the old stream whose end marks are held are issued first, and a trailing
@@ -230,7 +235,8 @@ and every field of an invalid slot, are 0.
 
 The instruction boundaries presented are those that the length decode of the
 specification (``doc/spec.rst``, Section 7) gives, whatever marks are stored,
-as long as the length check is enabled. With the length check disabled the
+as long as the length check is enabled, except where an exit byte inside an
+instruction cuts it (Section 5.2). With the length check disabled the
 boundaries follow the stored marks. With valid marks written by the block
 itself from the same bytes, both give the same boundaries. An instruction
 whose decoded length exceeds 15 bytes is presented with length 15 and
@@ -343,7 +349,7 @@ stored word is not good follows, the order is free: the block is either
 decoded serially at once or raises a restart first. Both present the same
 instructions. The serial path rewrites the stored marks of each block that it
 decodes, so that the next pass over the same code runs at full rate and
-raises no restart.
+raises no restart unless an exit byte lies inside one of its instructions.
 
 8. Fill interface
 =================
