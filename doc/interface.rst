@@ -405,9 +405,10 @@ are cleared by a write of any value. Unused addresses read 0 and ignore writes.
    4'h2    MISSING_MARKS    RC     0          restarts raised for a missing mark
    4'h3    WRONG_MARKS      RC     0          restarts raised for a wrong mark
    4'h4    SERIAL_EPISODES  RC     0          entries into serial mode: each
-                                              restart answered, and each
-                                              redirected block in forced serial
-                                              mode
+                                              restart answered, and each redirected
+                                              block in forced serial mode (an
+                                              answer in forced serial mode counts
+                                              once)
    4'h5    PROTOCOL_ERRORS  RC     0          credit returns ignored as excess,
                                               and blocks accepted with a way hit
                                               that is not one-hot

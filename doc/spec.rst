@@ -1150,8 +1150,8 @@ that is not one-hot, is counted at M2 for each block that is not dropped,
 squashed ones included. A missing or wrong mark is counted at the edge that
 raises the restart, unless fetch_flush is 1. A serial episode is counted at
 F0 for each restart answer and for each redirected block while force serial
-is set. Two protocol errors in one cycle are pulsed in turn from a small
-backlog.
+is set (an answer in forced serial mode counts once). Two protocol errors in
+one cycle are pulsed in turn from a small backlog.
 
 10. Configuration ring and registers
 ====================================
