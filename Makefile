@@ -283,10 +283,23 @@ check: $(BUILD)/legalize.odb
 	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/check.log)
 	grep -E '^(PASS|FAIL|INFO)' $(BUILD)/check.log
 
-# The check must reject a layout with an SRAM turned by 180 degrees, and the
-# placed layout with two bits of fetch_addr swapped
+# The check must reject a layout with an SRAM turned by 180 degrees, the
+# placed layout with two bits of fetch_addr swapped, and the placed layout
+# without the list of known misses, whose die misses 1.5:1
 check-fails: $(RULES)/tracks.tcl $(BUILD)/legalize.odb
 	mkdir -p $(BUILD)/bad_case
+	if CHECK_PENDING=/dev/null $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash scripts/check_floorplan.tcl \
+	    > $(BUILD)/bad_case/check_unlisted.log 2>&1; then \
+	  echo "check_floorplan passed a die that misses 1.5:1"; exit 1; \
+	fi
+	grep -x 'FAIL outline: die .* um, width over height [0-9.]* (1.5, long axis east-west)' \
+	  $(BUILD)/bad_case/check_unlisted.log
+	{ cat tb/pending; echo 'check_floorplan:constraints  check_setup clean'; } > $(BUILD)/bad_case/pending_met
+	if CHECK_PENDING=$(abspath $(BUILD)/bad_case/pending_met) $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash \
+	    scripts/check_floorplan.tcl > $(BUILD)/bad_case/check_listed_met.log 2>&1; then \
+	  echo "check_floorplan passed a listed verdict that is met"; exit 1; \
+	fi
+	grep -x 'FAIL constraints: .*; met, but listed in tb/pending' $(BUILD)/bad_case/check_listed_met.log
 	if CHECK_DEF=$(abspath tests/cases/macro_r180.def) $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash \
 	    scripts/check_floorplan.tcl > $(BUILD)/bad_case/check.log 2>&1; then \
 	  echo "check_floorplan passed a bad layout"; exit 1; \
@@ -398,7 +411,12 @@ check-routed-fails: $(RULES)/tracks.tcl $(BUILD)/legalize.odb $(SYNTH_BUILD)/syn
 	  echo "check_cells passed a bad layout"; exit 1; \
 	fi
 	grep '^FAIL SLVT share' $(BUILD)/bad_case/check_cells.log
-	grep '^FAIL outline' $(BUILD)/bad_case/check_cells.log
+	if CHECK_PENDING=/dev/null CHECK_NETLIST=$(abspath $(SYNTH_BUILD)/synth.v) \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_splash scripts/check_cells.tcl > $(BUILD)/bad_case/check_cells_unlisted.log 2>&1; then \
+	  echo "check_cells passed a die that misses 1.5:1"; exit 1; \
+	fi
+	grep -x 'FAIL outline: die .* um, width over height [0-9.]* (1.5, long axis east-west)' \
+	  $(BUILD)/bad_case/check_cells_unlisted.log
 	grep '^FAIL starting utilization' $(BUILD)/bad_case/check_cells.log
 	grep '^FAIL final utilization' $(BUILD)/bad_case/check_cells.log
 	for edit in abstract_m7_closed abstract_m7_missing; do \

@@ -1379,10 +1379,14 @@ held off while scan_en is set.
 12.1 Outline
 ------------
 
-The outline is a rectangle of 1.5:1 with its long axis east-west. Its core
-area is the standard-cell area of the scan-inserted netlist plus the macro
-area, divided by the starting utilization of 46%. Padding is not counted.
-The core is then sqrt(1.5 x area) wide and two thirds of that high.
+The outline is required to be a rectangle of 1.5:1 with its long axis
+east-west. The floorplan sizes the core to that ratio and adds a margin of
+4.32 um on each side, two steps of 2.16 um, the least common step of the
+rows and of the M4 tracks that the SRAM pins sit on. The die is therefore
+slightly less elongated than the core. The core area is the standard-cell
+area of the scan-inserted netlist plus the macro area, divided by the
+starting utilization of 46%. Padding is not counted. The core is then
+sqrt(1.5 x area) wide and two thirds of that high.
 
 One fakeram7_256x34 is 8.93 um by 42.0 um in the kit's LEF, so the eight
 macros take 3,000 um2. With the first estimate of 6,900 um2 of cells, the core
@@ -1834,8 +1838,11 @@ and static IR drop, and DRC and LVS. The IR drop feeds each rail over its M9
 straps, as the grid of the level above does.
 
 The project's own scripts cover the rest. Each is run by make and fails once
-on a bad input kept in ``tests/cases/`` (the ``-fails`` targets). They are
-listed below.
+on a bad input kept in ``tests/cases/`` (the ``-fails`` targets). A known
+miss of a layout check stands in ``tb/pending`` as a row CHECK:VERDICT whose
+reason opens with the verdict's figure. The check then prints the verdict as
+listed and passes, but fails when the figure moves and while a listed
+verdict is met. The checks are listed below.
 
 .. table:: Project checks
 
@@ -1848,8 +1855,8 @@ listed below.
    check-rules              routed database: no clock trunk of clk or ring_clk
                             below M6, nothing on a reserved M7 track, every
                             pin-dense cell padded (exit criterion B)
-   check-cells              SLVT share, outline, starting and final
-                            utilization
+   check-cells              SLVT share, the die's outline, starting and
+                            final utilization
    check-clock              skew and insertion delay at SS on clk from the
                             extracted parasitics
    check-abstract           the abstract against the routed database: other
@@ -1878,8 +1885,12 @@ review (DR-12, DR-13), after which the routed timing, the sign-off report and
 coverage called for no further RTL change. A later RTL change needs a reason
 from a report, a review or a failing test, and its commit gives it. The
 frozen outline is listed below. It is derived by the floorplan stage from the
-synthesized area at 46% utilization and 1.5:1, so it is given here as
-measured. The locked sign-off limits hold the die to 26,600 um2 at most.
+synthesized area at 46% utilization with the core at 1.5:1, so it is given
+here as measured. The die's ratio is 1.465:1, which misses the required
+1.5:1. Every later release keeps this die, so that each takes the earlier
+one's place in the core, and the floorplan and cell checks list the miss in
+``tb/pending``. The locked sign-off limits hold the die to 26,600 um2 at
+most.
 
 .. table:: Frozen outline
 

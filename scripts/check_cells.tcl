@@ -64,13 +64,17 @@ verdict "SLVT share" [expr {$logic_cells > 0 && $slvt_share <= 32.0}] \
 # Outline
 # =============================================================================
 
+set die         [$block getDieArea]
+set die_width   [expr {double([$die dx]) / $dbu}]
+set die_height  [expr {double([$die dy]) / $dbu}]
+set ratio       [expr {$die_height > 0 ? $die_width / $die_height : 0.0}]
+verdict outline [expr {abs($ratio - 1.5) <= 0.02}] \
+  [format "die %.3f x %.3f um, width over height %.3f (1.5, long axis east-west)" $die_width $die_height $ratio]
+
 set core        [$block getCoreArea]
 set core_width  [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 set core_area   [expr {$core_width * $core_height}]
-set ratio       [expr {$core_height > 0 ? $core_width / $core_height : 0.0}]
-verdict outline [expr {abs($ratio - 1.5) <= 0.02}] \
-  [format "core %.2f x %.2f um, width over height %.3f (1.5, long axis east-west)" $core_width $core_height $ratio]
 
 # =============================================================================
 # Utilization

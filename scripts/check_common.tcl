@@ -6,21 +6,55 @@
 source $::env(TOOLS_DIR)/layout/shapes.tcl
 
 set failures 0
+set listed_misses 0
+
+# Listed misses
+# A row CHECK:VERDICT of tb/pending lists a known miss. It holds only while
+# its reason opens with the verdict's figure (its detail up to the first
+# parenthesis), so a miss that moves fails again, and a verdict that passes
+# fails until its row is removed. CHECK_PENDING can name another list.
+set listed_rows [dict create]
+set pending_file [file join [file dirname [file normalize [info script]]] .. tb pending]
+if {[info exists ::env(CHECK_PENDING)]} {
+  set pending_file $::env(CHECK_PENDING)
+}
+if {[file readable $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+(.+)$} $line -> key reason]} {
+      dict set listed_rows $key $reason
+    }
+  }
+  close $handle
+}
 
 proc verdict {name ok detail} {
-  global failures
-  if {$ok} {
+  global failures listed_misses listed_rows check_name
+  set key "$check_name:$name"
+  set row ""
+  if {[dict exists $listed_rows $key]} {
+    set row [dict get $listed_rows $key]
+  }
+  set figure [string trim [lindex [split $detail "("] 0]]
+  if {$ok && $row eq ""} {
     puts "PASS $name: $detail"
+  } elseif {$ok} {
+    puts "FAIL $name: $detail; met, but listed in tb/pending"
+    incr failures
+  } elseif {$row ne "" && [string first $figure $row] == 0} {
+    puts "FAIL $name: $detail (listed in tb/pending)"
+    incr listed_misses
   } else {
     puts "FAIL $name: $detail"
     incr failures
   }
 }
 
-# Last line of a check; any failure ends it with exit code 1
+# Last line of a check; any failure that is not listed ends it with exit
+# code 1
 proc finish_check {} {
-  global failures check_name
-  puts "$check_name: $failures failed"
+  global failures listed_misses check_name
+  puts "$check_name: $failures failed, $listed_misses listed in tb/pending"
   if {$failures > 0} {
     exit 1
   }

@@ -39,9 +39,11 @@ set core_height [um [$core dy]]
 # Outline and utilization
 # =============================================================================
 
-set ratio [expr {$core_width / $core_height}]
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+set ratio [expr {$die_width / $die_height}]
 verdict outline [expr {abs($ratio - 1.5) <= 0.02}] \
-  [format "core %.2f x %.2f um, width over height %.3f (1.5, long axis east-west)" $core_width $core_height $ratio]
+  [format "die %.3f x %.3f um, width over height %.3f (1.5, long axis east-west)" $die_width $die_height $ratio]
 
 set macros {}
 set macro_area 0.0
