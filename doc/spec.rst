@@ -1098,6 +1098,14 @@ the head skips, the block's word is queued with these marks:
 Bytes before the entry and after the exit therefore keep their stored marks
 when the stored word was good, and are zero otherwise.
 
+A decoded serial head is skipped only when its end lies past the stream's
+bytes in the window (Section 5.2), so none of its bytes in the block ends an
+instruction. These bytes count as settled, and the skip queues the block's
+word even when no serial instruction of the block has issued. A pass that
+enters a block at a trailing part of an instruction, whose next block is
+never sent, thus leaves the word valid with no mark in that part, and the
+next pass skips it as dead bytes without a restart.
+
 When an instruction crosses into the next block and ends at its offset o,
 there are two cases:
 
@@ -1145,9 +1153,11 @@ stays empty. fetch_ready is then high except in the first two cycles of the
 restart, when it is still loaded from the FIFO's count before the kill
 empties the FIFO, and while two or more fill clears wait.
 
-The counter events are pulsed from registers. A parity error, or a way hit
-that is not one-hot, is counted at M2 for each block that is not dropped,
-squashed ones included. A missing or wrong mark is counted at the edge that
+The counter events are pulsed from registers. A parity error is counted at
+M2 for each block that read its word, one that is neither dropped nor
+squashed, because a squashed block makes no read and the macro's output in a
+cycle without an access is not a stored word. A way hit that is not one-hot
+is counted for each block that is not dropped, squashed ones included. A missing or wrong mark is counted at the edge that
 raises the restart, unless fetch_flush is 1. A serial episode is counted at
 F0 for each restart answer and for each redirected block while force serial
 is set (an answer in forced serial mode counts once). Two protocol errors in
@@ -1338,6 +1348,17 @@ the ring_rst_n pin, so it is released only after all ring registers have been
 reset. Fed from the pin, a ring reset shorter than a ring_clk cycle would
 release the core side first, which would then read the old clear sequence
 bits and clear counters that a ring reset must keep.
+
+The core's copy is asserted asynchronously to clk and released on a clk edge.
+The registers that it resets synchronously can therefore take its assertion
+at different clk edges, and for a cycle two of them can differ where a
+difference starts an action. In the counters, clear_sync and
+sequence_applied would then start a clear, so no clear starts while the copy
+is asserted. The other such pairs start only actions that the reset undoes or
+that the ring side ignores: the CONFIG toggle's load writes the core's CONFIG
+copy, which the same reset holds at its default, and the snapshot
+handshake loads the held snapshot, which the ring side, in reset, does not
+capture.
 
 A core reset alone clears the pipeline's valid bits, the FIFO, the window's
 control bits, the head and count, the serial path and its queue, kill and the
@@ -2128,8 +2149,9 @@ is shortened.
 ----------------------------
 
 The rewrite queue of the serial path (Section 8.5) writes in one cycle the
-word of the block left on a skip, or the word of the block in which an
-issued serial instruction ends at or past byte 31, and in the second case
+word of the block left on a skip (with the accumulated marks, or after a
+decode with nothing accumulated, the decode's block), or the word of the
+block in which an issued serial instruction ends at or past byte 31, and in the second case
 also the merged word of the next block when the instruction crosses into a
 block that is not serial. The grade builds the first word for both cases and
 the second word from registers (the block table's set, half, way, marks,
