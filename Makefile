@@ -81,6 +81,10 @@ endif
 # starts from the build's own stitched database as before.
 ILD_SPARES  ?=
 SPARE_START ?= $(BUILD)/scan_stitch.odb
+# Clusters that the spare check expects: release 2.1's 53, unless a release
+# gives its own
+SPARE_CLUSTERS ?= 53
+export SPARE_CLUSTERS
 SYNTH_BUILD ?= $(BUILD)
 ifneq ($(filter-out 0 1,$(ILD_SPARES)),)
 $(error ILD_SPARES must be 0 or 1, not '$(ILD_SPARES)')
@@ -508,15 +512,15 @@ ci-bench:
 CI_JOB_bench       := 3       ci-bench
 CI_JOB_eco         := 1       ci-eco-bench ci-rec-design
 CI_JOB_flow        := 4       ci-flow
-CI_JOB_grade-bench := 3       ci-grade-bench
-CI_JOB_grade-flow  := 3       ci-grade-flow
-CI_JOBS            := bench eco flow grade-bench grade-flow
+CI_JOB_fix-bench   := 3       ci-fix-bench
+CI_JOB_fix-flow    := 3       ci-fix-flow
+CI_JOBS            := bench eco flow fix-bench fix-flow
 CI_LOGS            := build/ci
 
 # Every make that looks at a stamp rewrites it, so two jobs that read the
 # same sources or rules would collide there. These are made first, and the
 # jobs then take them as they stand (make -o).
-CI_SHARED = $(ECO_BUILD)/sources.done $(GRADE_BUILD)/sources.done $(RULES)/tracks.tcl
+CI_SHARED = $(ECO_BUILD)/sources.done $(GRADE_BUILD)/sources.done $(FIX_BUILD)/sources.done $(RULES)/tracks.tcl
 
 ci: $$(CI_SHARED)
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
@@ -534,40 +538,19 @@ ci-job-%:
 	echo "ci job $*: exit $$status after $$seconds s on $(firstword $(CI_JOB_$*)) threads"; \
 	exit $$status
 
-# Every result from the sources: the layout to GDS, the views, the project's
-# own checks and a whole sign-off run. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv after a change that moves the figures.
-# The ECO of release 1.1 is built on the release's layout and signed off
-# in its own configuration after it.
-# Release 1.2's recovery is built on release 1.1's layout in turn, release
-# 2.0, the 900 MHz grade, from its own synthesis, and release 2.1 from the
-# grade's stitched database. The layouts are built one after the other, then
-# the project's checks run on them, and then the five sign-off runs go in
-# three rounds, each run in its own folder: releases 2.1 and 2.0 side by
-# side, then 1.0 and 1.1, then 1.2. Release 2.1's checks follow the others,
-# since its power report reads the grade's workload dump, which the grade's
-# checks build. A run's main process holds up to 10.4 GB and its sessions a
-# few more, and three runs side by side once took the machine's 47 GB, so
-# that one run was stopped for want of memory: no round holds more than two,
-# and the checks, whose simulator builds take several more, do not run
-# beside them.
+# The current release from the sources: release 2.1's layout, which release
+# 2.2's frozen check and abstract compare read, then release 2.2's layout to
+# the GDS and the views, its project checks and a whole sign-off run of it.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
 SIGNOFF_JOBS ?= 4
 ECO_SIGNOFF_CONFIG := signoff/ild_eco.toml
 REC_SIGNOFF_CONFIG := signoff/ild_rec.toml
-SIGNOFF_CHECKS := check check-fails check-routed check-routed-fails equivalence scan-checks paths \
-                  eco-check-routed eco-check-fails eco-equivalence eco-scan-checks eco-paths \
-                  rec-check-routed rec-count rec-count-fails rec-equivalence rec-scan-checks rec-paths rec-power \
-                  grade-checks
 signoff:
-	$(MAKE) all eco rec
-	$(MAKE) grade-all
 	$(MAKE) spare-all
-	$(MAKE) -j4 $(SIGNOFF_CHECKS)
-	$(MAKE) spare-checks
-	$(call signoff_runs,$(SPARE_SIGNOFF_CONFIG):ild-2.1 $(GRADE_SIGNOFF_CONFIG):ild-900)
-	$(call signoff_runs,$(SIGNOFF_CONFIG):ild $(ECO_SIGNOFF_CONFIG):ild-1.1)
-	$(call signoff_runs,$(REC_SIGNOFF_CONFIG):ild-1.2)
-	$(MAKE) grade-compare grade-compare-fails GRADE_SIGNOFF_RUN=build/signoff/ild-900
+	$(MAKE) fix-all
+	$(MAKE) fix-checks
+	$(call signoff_runs,$(FIX_SIGNOFF_CONFIG):ild-2.2)
 
 # $(call signoff_runs,CONFIG:NAME ...): sign-off runs side by side, each in
 # build/signoff/NAME with its log in build/signoff-NAME.log; each is waited
@@ -1355,3 +1338,102 @@ spare-picture: $(SPARE_BUILD)/final.def $(SPARE_BUILD)/spares.txt
 	  || { tail -20 $(SPARE_BUILD)/picture_routed.log; exit 1; }
 
 .PHONY: spare-check spare-check-routed spare-scan-checks spare-power spare-checks spare-picture
+
+# =============================================================================
+# Release 2.2: the grade's RTL mended
+# =============================================================================
+
+# Release 2.1 with three mends of the grade's RTL (grade/ild_2.2.patch on the
+# grade's patched sources) and the bench runs that show them, implemented
+# anew from its own synthesis with the grade's settings, release 2.1's die
+# and pins, and the spare stage on its own stitched database. make fix-STAGE
+# runs the base flow's target STAGE in FIX_BUILD (fix-all, fix-check-routed
+# and so on).
+FIX_BUILD          ?= build/g22
+FIX_DIR            := $(abspath $(FIX_BUILD))
+FIX_SOURCES        := $(FIX_BUILD)/src
+FIX_PATCH          ?= grade/ild_2.2.patch
+FIX_SIGNOFF_CONFIG := signoff/ild_fix.toml
+
+fix_sources_inputs := $(FIX_PATCH) grade/design_json.py eco/design_json.py $(GRADE_BUILD)/sources.done
+
+$(FIX_BUILD)/sources.stamp: $(FIX_BUILD)/%.stamp: $$(fix_$$*_inputs) FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$.new; sha256sum $(fix_$*_inputs) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+# The grade's patched copy with the mends on it, and its design description
+$(FIX_BUILD)/sources.done: $(FIX_BUILD)/sources.stamp
+	rm -rf $(FIX_SOURCES) && mkdir -p $(FIX_SOURCES)
+	cp -r $(GRADE_SOURCES)/. $(FIX_SOURCES)/
+	patch -p1 -s -d $(FIX_SOURCES) < $(FIX_PATCH)
+	python3 eco/design_json.py $(FIX_SOURCES)/design.json $(FIX_SOURCES) $(FIX_BUILD)/design.copy.json
+	python3 grade/design_json.py $(FIX_BUILD)/design.copy.json $(GRADE_PERIOD) $(FIX_BUILD)/design.json
+	cd $(FIX_SOURCES) && find . -type f | sort | xargs sha256sum > $(FIX_DIR)/sources.done
+
+fix-sources: $(FIX_BUILD)/sources.done
+
+# One synthesis build of the mended RTL kept the medium-effort netlist of
+# 54,019 cells, which fills the fixed die to 46.7% at the start, outside
+# 46 +/- 0.5%. Four builds keep the best by the estimate. The spare stage
+# then plans 54 clusters over the placement.
+FIX_SYNTH_TRIES := 4
+FIX_CLUSTERS    := 54
+FIX_MAKE = $(MAKE) BUILD=$(FIX_BUILD) RTL_DIR=$(FIX_SOURCES)/rtl ILD_CLK_PERIOD=$(GRADE_PERIOD) \
+           ILD_DIE_SIZE="$(GRADE_DIE)" ILD_SYNTH_TRIES=$(FIX_SYNTH_TRIES) ILD_KEEP_PORT_BUFFERS=1 \
+           ILD_REREAD_SDC=1 ILD_HOLD_BY_CORNER=1 ILD_HOLD_MARGINS="$(GRADE_HOLD_MARGINS)" \
+           ILD_SPARES=1 SPARE_CLUSTERS=$(FIX_CLUSTERS) EARLY_CONFIG=$(FIX_SIGNOFF_CONFIG)
+
+fix-%: $(FIX_BUILD)/sources.done
+	$(FIX_MAKE) $*
+
+# The routed design checks on release 2.2's layout with their bad cases, the
+# spare check and its bad case, and the abstract against release 2.1's: same
+# outline, pins and reserved tracks. Release 2.1's views must stand.
+fix-check-routed: $(FIX_BUILD)/sources.done
+	$(FIX_MAKE) check-routed check-routed-fails check-spares check-spares-routed-fails
+	python3 scripts/compare_abstract.py $(SPARE_BUILD)/views/ild.lef $(FIX_BUILD)/views/ild.lef \
+	  > $(FIX_BUILD)/compare_abstract.log 2>&1 || { cat $(FIX_BUILD)/compare_abstract.log; exit 1; }
+	cat $(FIX_BUILD)/compare_abstract.log
+
+# Scan flush and four-state reset on release 2.2's netlist
+fix-scan-checks: $(FIX_BUILD)/sources.done
+	$(FIX_MAKE) scan-flush reset-x-netlist SCAN_BUILD=$(FIX_BUILD)/scan
+
+# The own power report of release 2.2, with its own workload dump
+fix-power: $(FIX_BUILD)/sources.done
+	$(FIX_MAKE) power POWER_BUILD=$(FIX_BUILD) POWER_DESIGN=$(FIX_BUILD)/design.json \
+	  POWER_SOURCES=$(FIX_SOURCES) POWER_SIM=build/power/g22 SIM_PERIOD=$(shell python3 -c "print($(GRADE_PERIOD) / 1000)")
+
+# Every project check of release 2.2, one make after another in its build
+fix-checks: $(FIX_BUILD)/sources.done
+	$(FIX_MAKE) -j4 check check-fails check-spares-fails equivalence paths
+	$(MAKE) fix-check-routed fix-scan-checks fix-power
+
+# Release 2.2's routed cells by unit with the spares marked, and its routed
+# layout
+fix-picture: $(FIX_BUILD)/final.def $(FIX_BUILD)/spares.txt
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(FIX_BUILD)/final.def --lef $(LEF_FILES) \
+	  --flow-colour "$(PICTURE_FLOW_COLOUR)" --mark "spare cells" "$(SPARE_COLOUR)" $(FIX_BUILD)/spares.txt \
+	  --png doc/images/ild_fix_units.png --table $(FIX_BUILD)/units.txt
+	cat $(FIX_BUILD)/units.txt
+	QT_QPA_PLATFORM=offscreen DEF=$(FIX_BUILD)/final.def PNG=$(abspath doc/images/ild_fix_routed.png) PIXELS=900 \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(FIX_BUILD)/picture_routed.log 2>&1 \
+	  || { tail -20 $(FIX_BUILD)/picture_routed.log; exit 1; }
+
+.PHONY: fix-sources fix-check-routed fix-scan-checks fix-power fix-checks fix-picture
+
+# Release 2.2's lock, design rules, bench, coverage and mutants on its own
+# configuration, for CI
+ci-fix-bench: $(FIX_BUILD)/sources.done
+	signoff run $(FIX_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/ci-fix-bench
+
+# Release 2.2's flow through legalization with the spare stage, the
+# floorplan and scan check and its bad cases, the spare check and its bad
+# cases, the placed netlist against its RTL and the early sign-off run
+ci-fix-flow: $(FIX_BUILD)/sources.done
+	$(FIX_MAKE) legalize check check-fails check-spares-placed check-spares-fails equivalence-placed early
+
+.PHONY: ci-fix-bench ci-fix-flow

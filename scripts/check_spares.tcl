@@ -47,7 +47,7 @@ set mix {
   tiehi TIEHIx1     1
   tielo TIELOx1     4
 }
-set clusters_expected 53
+set clusters_expected $::env(SPARE_CLUSTERS)
 set area_min      86.60
 set area_max      173.20
 set tie_fanout    16
