@@ -505,16 +505,17 @@ SIGNOFF_CONFIG := signoff/ild.toml
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-bench
 
-# What CI runs on every landing: five jobs side by side, each in a make of
-# its own with its own build and sign-off folders and thread count, 14
+# What CI runs on every landing: six jobs side by side, each in a make of
+# its own with its own build and sign-off folders and thread count, 15
 # threads in all on the machine's 15 cores
 #                    threads  targets
 CI_JOB_bench       := 3       ci-bench
-CI_JOB_eco         := 1       ci-eco-bench ci-rec-design
+CI_JOB_eco         := 1       ci-eco-bench ci-rec-design fix-inside-fails
 CI_JOB_flow        := 4       ci-flow
 CI_JOB_fix-bench   := 3       ci-fix-bench
 CI_JOB_fix-flow    := 3       ci-fix-flow
-CI_JOBS            := bench eco flow fix-bench fix-flow
+CI_JOB_fix-inside  := 1       fix-inside
+CI_JOBS            := bench eco flow fix-bench fix-flow fix-inside
 CI_LOGS            := build/ci
 
 # Every make that looks at a stamp rewrites it, so two jobs that read the
@@ -1405,10 +1406,56 @@ fix-power: $(FIX_BUILD)/sources.done
 	$(FIX_MAKE) power POWER_BUILD=$(FIX_BUILD) POWER_DESIGN=$(FIX_BUILD)/design.json \
 	  POWER_SOURCES=$(FIX_SOURCES) POWER_SIM=build/power/g22 SIM_PERIOD=$(shell python3 -c "print($(GRADE_PERIOD) / 1000)")
 
-# Every project check of release 2.2, one make after another in its build
+# The bench runs fills and ring inside tb/ild_inside_tb.sv, which gives the
+# SRAM of way 1, half 0 a power-up word that is valid with odd parity and the
+# ring reset a skew between two error-counter flops. On release 2.2's RTL
+# both runs pass and show that the cases were reached; on release 2.1's RTL
+# (the bad case) PARITY_ERRORS and WRONG_MARKS read wrong.
+INSIDE_BUILD := $(FIX_BUILD)/inside
+INSIDE_RUNS  := +test=fills+seed=4 +test=ring+seed=7
+
+# $(call inside_bench,NAME,RTL folder): the wrapper compiled with that RTL
+define inside_bench
+$(INSIDE_BUILD)/$1/ild_inside_tb: $(FIX_BUILD)/sources.done
+	rm -rf $(INSIDE_BUILD)/$1 && mkdir -p $(INSIDE_BUILD)/$1
+	python3 -c "import json; d = json.load(open('$(FIX_BUILD)/design.json')); b = d['bench']['files']; \
+	  print('\n'.join(b[:-1] + ['$(FIX_SOURCES)/tb/fakeram7_256x34.sv', '$(FIX_SOURCES)/tb/icg_cell_model.sv'] \
+	  + [f.replace('$(FIX_SOURCES)/rtl', '$2') for f in d['files']] + b[-1:] + ['$(FIX_SOURCES)/tb/ild_inside_tb.sv']))" \
+	  > $(INSIDE_BUILD)/$1/files.f
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps \
+	  -I$(FIX_SOURCES)/tests/cases -I$(FIX_SOURCES)/tb --top-module ild_inside_tb \
+	  -Mdir $(INSIDE_BUILD)/$1/obj -o ../ild_inside_tb -f $(INSIDE_BUILD)/$1/files.f \
+	  > $(INSIDE_BUILD)/$1/verilator.log 2>&1 || { tail -20 $(INSIDE_BUILD)/$1/verilator.log; exit 1; }
+endef
+$(eval $(call inside_bench,fix,$(FIX_SOURCES)/rtl))
+$(eval $(call inside_bench,spare,$(GRADE_SOURCES)/rtl))
+
+fix-inside: $(INSIDE_BUILD)/fix/ild_inside_tb
+	for run in $(INSIDE_RUNS); do \
+	  $< $$(echo $$run | sed 's/+seed/ +seed/') +period_ns=1.111 > $(INSIDE_BUILD)/fix/$${run#+test=}.log 2>&1; \
+	  grep -v '^- ' $(INSIDE_BUILD)/fix/$${run#+test=}.log | grep -v '^inside:' | tail -1 | grep -qx 'BENCH PASS' \
+	    || { tail -20 $(INSIDE_BUILD)/fix/$${run#+test=}.log; exit 1; }; \
+	done
+	grep -E '^inside: ([3-9]|[1-9][0-9]+) squashed blocks met the stale word' $(INSIDE_BUILD)/fix/fills+seed=4.log
+	grep -x 'inside: 0 squashed blocks met the stale word, 2 skewed ring resets' $(INSIDE_BUILD)/fix/ring+seed=7.log
+
+fix-inside-fails: $(INSIDE_BUILD)/spare/ild_inside_tb
+	for run in $(INSIDE_RUNS); do \
+	  $< $$(echo $$run | sed 's/+seed/ +seed/') +period_ns=1.111 > $(INSIDE_BUILD)/spare/$${run#+test=}.log 2>&1; \
+	  if grep -v '^- ' $(INSIDE_BUILD)/spare/$${run#+test=}.log | grep -v '^inside:' | tail -1 | grep -qx 'BENCH PASS'; then \
+	    echo "the inside bench passed release 2.1's RTL in $$run"; exit 1; \
+	  fi; \
+	done
+	grep 'parity errors after squashed blocks: register 1 read [1-9]' $(INSIDE_BUILD)/spare/fills+seed=4.log
+	grep 'wrong marks after a ring reset with skew 1: register 3 read 0, expected 7' $(INSIDE_BUILD)/spare/ring+seed=7.log
+	grep 'wrong marks after a ring reset with skew 2: register 3 read 0, expected 7' $(INSIDE_BUILD)/spare/ring+seed=7.log
+
+# Every project check of release 2.2 in its build; the three simulator
+# builds, each of one long compile, go side by side last
 fix-checks: $(FIX_BUILD)/sources.done
 	$(FIX_MAKE) -j4 check check-fails check-spares-fails equivalence paths
-	$(MAKE) fix-check-routed fix-scan-checks fix-power
+	$(MAKE) fix-check-routed fix-scan-checks
+	$(MAKE) -j3 fix-power fix-inside fix-inside-fails
 
 # Release 2.2's routed cells by unit with the spares marked, and its routed
 # layout
@@ -1422,7 +1469,7 @@ fix-picture: $(FIX_BUILD)/final.def $(FIX_BUILD)/spares.txt
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(FIX_BUILD)/picture_routed.log 2>&1 \
 	  || { tail -20 $(FIX_BUILD)/picture_routed.log; exit 1; }
 
-.PHONY: fix-sources fix-check-routed fix-scan-checks fix-power fix-checks fix-picture
+.PHONY: fix-sources fix-check-routed fix-scan-checks fix-power fix-checks fix-picture fix-inside fix-inside-fails
 
 # Release 2.2's lock, design rules, bench, coverage and mutants on its own
 # configuration, for CI
