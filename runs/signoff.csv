@@ -59,6 +59,21 @@ ild-2.1,setup_slack_ns,0.032843
 ild-2.1,synth_cells,50076
 ild-2.1,timed_endpoints,35322
 ild-2.1,wire_length_um,501485
+ild-2.2,bench_bytes_per_cycle,32
+ild-2.2,bench_instructions_per_cycle,4
+ild-2.2,cell_area_um2,8804.66
+ild-2.2,core_area_um2,23803.8
+ild-2.2,die_area_um2,26598.9
+ild-2.2,excepted_endpoints,404
+ild-2.2,exceptions,10
+ild-2.2,hold_slack_ns,0.007124
+ild-2.2,max_delays_ns,1.25
+ild-2.2,period_ns,1.111
+ild-2.2,power_mw,44.0359
+ild-2.2,setup_slack_ns,0.028825
+ild-2.2,synth_cells,49646
+ild-2.2,timed_endpoints,35322
+ild-2.2,wire_length_um,505773
 ild-900,bench_bytes_per_cycle,32
 ild-900,bench_instructions_per_cycle,4
 ild-900,cell_area_um2,8660.24
