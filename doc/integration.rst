@@ -513,3 +513,55 @@ balance its tree to the new insertion delay. The abstract, the pins and the
 supplies are unchanged, so the floorplan and the routing over the block
 stay as for releases 1.2 and 2.0. A later metal fix changes the netlist,
 DEF, SPEF, GDS and timing views again, and leaves the abstract as it is.
+
+15. Release 2.2
+===============
+
+Release 2.2 is release 2.1 with three mends of the RTL (specification,
+Section 20; record ``runs/2026-12-22-release-2.2.rst``), implemented anew
+in release 2.1's die and pins with 54 clusters of spare cells. ``make
+fix-all`` builds its views into ``build/g22`` with the targets of Section 9,
+and ``build/g22/spares.txt`` lists its spares. Seen at the ports, it
+differs from release 2.1 in three ways:
+
+* A block whose only instruction part is cut off at the end of its stream
+  now has its stored word rewritten by the serial pass, so later passes over
+  the same code run without a restart.
+* PARITY_ERRORS no longer counts a squashed block, which reads no stored
+  word. Healthy arrays keep it at 0.
+* A ring reset alone keeps every core error counter.
+
+For the level above, release 2.2 changes the following against release
+2.1:
+
+.. table:: Views of release 2.2 against release 2.1
+
+   ============================== ===============================================
+   View                           Change
+   ============================== ===============================================
+   abstract (``ild.lef``)         none: the file equals release 2.1's (and so
+                                  releases 2.0's and 1.2's), and ``make
+                                  fix-check-routed`` compares the pins and
+                                  outline
+   func and shift constraints     the same settings, written from the new
+                                  layout
+   timing views (``ild_*.lib``)   rewritten from the new layout; at an input
+                                  slew of 20 ps clk reaches its earliest and
+                                  latest sinks at 228.3 and 262.5 ps at SS
+                                  (release 2.1: 232.7 and 260.5), 164.0 and
+                                  191.7 ps at TT and 124.3 and 151.8 ps at FF
+   scan chain list                eight chains of 8,253 scan flops, as
+                                  before; the 108 spare flops are in none
+   netlist, DEF, SPEF, GDS        new: 60,268 logic cells with 1,350 spares in
+                                  54 clusters, 8,804.7 um2
+   power and leakage              44.04 mW at TT under the workload at 900
+                                  MHz (release 2.1: 43.91 mW, sign-off);
+                                  leakage at SS of the cells 0.730 mW (own
+                                  report; release 2.1: 0.714 mW)
+   ============================== ===============================================
+
+The level above should time every port path again with the new views and
+balance its tree to the new insertion delay. The outline, the pins and the
+supplies are unchanged, so the floorplan and the routing over the block stay
+as for releases 1.2 to 2.1. Release 2.2's spare list (``build/g22/spares.txt``)
+replaces release 2.1's for a later fix in metal alone.

@@ -2457,8 +2457,9 @@ judges them with the design.
 ``make spare-check`` reads the routed database and judges, by the figures
 of this section:
 
-* count and area: 53 clusters numbered from 00 without gaps, each spare of
-  the mix by name and cell, 87 to 173 um2 in all;
+* count and area: the release's clusters (53 in release 2.1, 54 in release
+  2.2) numbered from 00 without gaps, each spare of the mix by name and
+  cell, 87 to 173 um2 in all;
 * the mix of each cluster;
 * ties: every spare input but a flop's clock pin on a tie-low of its own
   cluster, 16 inputs at most on a tie, no other cell on a tie net;
@@ -2550,7 +2551,102 @@ spare-check``) on the routed database. Release 2.0's bench passes on the
 grade's RTL with 100% of its lines and 99.6% of its branches covered, and
 catches 28 of 30 mutants (19 of 20 in control), as in release 2.0.
 
-20. References
+20. Release 2.2
+===============
+
+20.1 Purpose
+------------
+
+Release 2.2 has release 2.1's function, constraints, settings, die and pins,
+with three changes of the RTL, which ``grade/ild_2.2.patch`` makes on the
+grade's patched sources together with a bench run for each.
+
+.. table:: Changes of release 2.2
+
+   ================================================================ ============ =================
+   Change                                                           Section      Bench run
+   ================================================================ ============ =================
+   a skip of a decoded serial head queues the block's word, with    8.5, 18.4    skip_rewrite
+   the head's bytes settled, also when no serial instruction of
+   the block has issued
+   PARITY_ERRORS counts only blocks that read their word (M1's live 9            parity_idle
+   flag)
+   no counter clear starts while the core's copy of the ring reset  11.2         ring_reset_counts
+   is asserted
+   ================================================================ ============ =================
+
+The bench reaches the design through its ports only, and takes at most 12
+runs, so each new case is appended to a run of Section 16.1 after both
+resets: skip_rewrite to the restarts run, parity_idle to the fills run and
+ring_reset_counts to the ring run. Each also runs alone under its name.
+parity_idle needs a power-up word of the SRAM of way 1, half 0 that is valid
+with odd parity, and ring_reset_counts a ring reset that reaches
+sequence_applied, or the output stage of clear_sync, one clk edge after the
+other flop. Ports cannot give either, and the bench runs without them pass on
+any RTL. ``tb/ild_inside_tb.sv`` therefore wraps the bench and gives both at
+the bench's hooks, and counts the squashed blocks that meet the stale word.
+``make fix-inside`` runs the fills and ring runs in it on release 2.2's RTL,
+which must pass with three or more such blocks and two skewed resets, and
+``make fix-inside-fails`` on release 2.1's RTL, which must fail with
+PARITY_ERRORS above 0 and WRONG_MARKS at 0 after each skewed reset.
+
+20.2 Implementation
+-------------------
+
+Release 2.2 is implemented anew from its RTL, with the grade's settings of
+Section 18.5, release 2.1's die and pins and the spare stage of Section 19
+on its own stitched database, rather than as the metal fix of Section 19.9,
+so that one equivalence check proves the whole netlist against its RTL.
+Synthesis keeps the best of four builds by the synthesizer's estimate
+(ILD_SYNTH_TRIES = 4), 49,654 cells at 45.5% at the start, because one build
+kept a netlist of 54,019 cells that filled the die to 46.7%, outside 46 +/-
+0.5%. The spare stage plans 54 clusters over this placement, one more than
+release 2.1's, since the count follows the placement (Section 19.4), and the
+spare check expects 54.
+
+20.3 Results
+------------
+
+The build, the trials and the sign-off of release 2.2 are recorded in
+``runs/2026-12-22-release-2.2.rst``. The results of its layout, by the
+recorded sign-off run of 2026-12-22T05:13 on the clean ``make signoff`` build of
+commit 701031c and the project's checks on it, are listed below against
+their targets. Release 2.2 is signed off: the release run of
+2026-12-22T05:41 gave SIGNOFF PASS.
+
+.. table:: Results of release 2.2
+
+   ================================ ================================ ========================
+   Figure                           Target                           Measured
+   ================================ ================================ ========================
+   clk period                       1.111 ns                         1.111 ns
+   setup slack, func, SS            0 ps                             28.8 ps
+   hold slack, worst corner         0 ps                             7.1 ps (FF)
+   clock skew at SS on clk          80 ps at most                    36.0 ps
+   insertion delay at SS on clk     350 ps at most                   267.7 ps
+   SLVT share                       32% at most                      11.7%
+   cells and SRAMs at the start     46 +/- 0.5%                      45.5%
+   die's width over height          1.5                              1.465 (missed)
+   static IR drop (estimate)        3% per rail                      0.71% (5.0 mV)
+   router violations, DRC           0                                0, 0
+   synthesized cells (sign-off)     about 50,000                     49,646
+   spare clusters, cells            .                                54, 1,350
+   spare area                       87 to 173 um2                    161.40 um2
+   distance to each kind            20 um at most; 64 um in the      18.04 um; 54.76 um
+                                    channels
+   abstract                         release 2.1's                    equal pins and outline
+   bench_bytes_per_cycle            32                               32
+   bench_instructions_per_cycle     4                                4
+   power, workload (estimate)       .                                44.04 mW at TT
+   ================================ ================================ ========================
+
+The skew and insertion delay are the target figures of Section 13.1
+(``make check-clock``), and the spare figures the spare check's on the
+routed database. The bench passes on release 2.2's RTL with its fifteen
+runs, with 100.0% of its lines and 99.6% of its branches covered,
+and catches 28 of 30 mutants (19 of 20 in control), as in release 2.1.
+
+21. References
 ==============
 
 The following documents are cited by title and section.

@@ -54,3 +54,11 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,cell_um2,slvt_pct,reco
 2026-12-21T16:04,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,sign-off --record (release 2.1 on the clean build of f0c2b16; started by hand after the stopped round),32.8,0,7.5,0,0,23804,8783,11.5,runs/2026-12-21-release-2.1.rst
 2026-12-21T16:09,2026-12-20T05:33 with eco/ild_1.1.patch,sign-off (release 1.1 rebuilt from f0c2b16; DEF equal; started by hand after the stopped round),19.3,0,15.6,0,0,23804,8869,12.9,runs/2026-12-21-release-2.1.rst
 2026-12-21T17:22,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch at 1.111 ns,sign-off --release (release 2.1; layout of run 16:04),32.8,0,7.5,0,0,23804,8783,11.5,runs/2026-12-21-release-2.1.rst
+2026-12-22T02:11,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch and a first grade/ild_2.2.patch at 1.111 ns,eco (development; one synthesis build of 54053 cells; start 46.7%; 56 spare clusters; flow's timing),28.1,0,8.7,0,,23804,,,runs/2026-12-22-release-2.2.rst
+2026-12-22T02:16,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch and grade/ild_2.2.patch at 1.111 ns,eco (trial; best of two synthesis builds; 53 spare clusters; flow's timing; hold of scan_en into a clk flop's SE in the layout mode),21.1,0,-21.5,0,,23804,,,runs/2026-12-22-release-2.2.rst
+2026-12-22T02:19,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch and grade/ild_2.2.patch at 1.111 ns,eco (trial; best of four synthesis builds; 54 spare clusters; flow's timing),21.2,0,7.1,0,,23804,,,runs/2026-12-22-release-2.2.rst
+2026-12-22T02:22,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch and grade/ild_2.2.patch at 1.111 ns,eco (development build; best of four synthesis builds; flow's timing),21.2,0,7.1,0,0,23804,8805,11.7,runs/2026-12-22-release-2.2.rst
+2026-12-22T02:33,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch and grade/ild_2.2.patch at 1.111 ns,sign-off (development build; before the three bench runs; failed only its record),28.8,0,7.1,0,0,23804,8805,11.7,runs/2026-12-22-release-2.2.rst
+2026-12-22T03:02,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch and grade/ild_2.2.patch at 1.111 ns,make signoff --record (clean clone of 4a7ea6f; SIGNOFF FAIL: the bench held 15 runs and reached inside the design; its builds for gatesim power ir and mutants failed),28.8,0,7.1,0,0,23804,8805,11.7,runs/2026-12-22-release-2.2.rst
+2026-12-22T05:13,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch and grade/ild_2.2.patch at 1.111 ns,sign-off --record (make signoff by make alone from a clean clone of 701031c; DEF equal to the development build's),28.8,0,7.1,0,0,23804,8805,11.7,runs/2026-12-22-release-2.2.rst
+2026-12-22T05:41,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch and grade/ild_2.2.patch at 1.111 ns,sign-off --release (release 2.2; layout of run 05:13),28.8,0,7.1,0,0,23804,8805,11.7,runs/2026-12-22-release-2.2.rst

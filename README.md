@@ -12,8 +12,8 @@ missing or wrong mark sends the stream through a serial length path, which
 decodes one instruction at a time, rewrites the marks and restarts the
 stream. The block is placed flat on ASAP7 in two speed grades: 800 MHz
 (1.25 ns at SS, releases 1.0 to 1.2) and 900 MHz (1.111 ns at SS, releases
-2.0 and 2.1). Release 1.1 gives a near branch with a 66 prefix a 2-byte
-displacement, as AMD64 processors do, and was made as a functional ECO on
+2.0 to 2.2). The current release is 2.2. Release 1.1 gives a near branch
+with a 66 prefix a 2-byte displacement, as AMD64 processors do, and was made as a functional ECO on
 release 1.0's routed layout. Release 1.2 recovers power and cell area on
 release 1.1's routed layout, with the same function, pins, outline and
 clock tree. Release 2.0 is the 900 MHz grade: release 1.1's function with a
@@ -22,17 +22,24 @@ with its pins, so that it takes release 1.2's place in the core. Release
 2.1 is the grade's tape-out base: release 2.0's function, RTL, constraints,
 pins and outline, implemented again with 53 clusters of spare cells spread
 over the logic, so that a later fix can be made in the metal and via layers
-alone.
+alone. Release 2.2 changes three details of the RTL: the serial path
+rewrites the stored marks of a block whose only decoded head is skipped,
+PARITY_ERRORS counts only blocks that read their word, and a ring reset
+alone keeps the core's error counters. It is implemented anew in release
+2.1's die and pins, again with spare cells.
 
-![Routed cells by unit](doc/images/ild_units.png)
+![Routed cells by unit](doc/images/ild_fix_units.png)
 
-The picture shows the cells of release 1.0's routed layout (run
-2026-12-20T12:52) coloured by unit (`make picture`): the eight mark SRAMs at the west end, the
-byte queue and the serial path west of the middle, the crossbar and the
-length checkers east of it, the ring node at the south edge. The
-specification (Section 12.3) gives each unit's box, and
-`doc/images/ild_routed.png` shows the routed layout with its wires.
-Release 2.0's cells by unit and routed layout, from its release build
+The picture shows the cells of release 2.2's routed layout coloured by unit,
+with its 54 spare clusters in mint and the tree and repair cells in brown
+(`make fix-picture`, from its development build of run 2026-12-22T02:22,
+whose final DEF the clean build of commit 701031c reproduced to the byte): the eight mark SRAMs at the west
+end, the byte queue and the serial path west of the middle, the crossbar and
+the length checkers east of it, the ring node at the south edge.
+`doc/images/ild_fix_routed.png` shows the routed layout with its wires.
+Release 1.0's cells by unit (run 2026-12-20T12:52, `make picture`) are
+`doc/images/ild_units.png`, and the specification (Section 12.3) gives each
+unit's box. Release 2.0's cells by unit and routed layout, from its release build
 (`make grade-picture`), are `doc/images/ild_900_units.png` and
 `doc/images/ild_900_routed.png`: the same floorplan, with 3,132 cells in
 the scan unit around the head loop's new selection, against 1,470
@@ -44,8 +51,8 @@ brown.
 
 ## Targets and results
 
-The specification's targets and the results of the four releases are
-listed below. Release 1.0's column is its release run 2026-12-20T13:39 on the
+The specification's targets and the results of the releases are listed
+below. Release 1.0's column is its release run 2026-12-20T13:39 on the
 layout that `make signoff` had built from a clean checkout of commit e5d46c8.
 Release 1.1's column is run 2026-12-20T18:28 on `signoff/ild_eco.toml`, the
 second sign-off run of a whole `make signoff` from a clean checkout of commit
@@ -66,70 +73,101 @@ run ild-2.1 of 2026-12-21T16:04 (`signoff/ild_spare.toml`, with
 `--record`) on the clean `make signoff` build of commit f0c2b16, with the
 project's own checks on that layout (record
 `runs/2026-12-21-release-2.1.rst`); its figures equal those of the
-development build (`runs/2026-12-21-spare-design.rst`).
+development build (`runs/2026-12-21-spare-design.rst`). Release 2.2's
+column is run 2026-12-22T05:13 (`signoff/ild_fix.toml`, with `--record`) of the
+clean `make signoff` build of commit 701031c, with the project's own
+checks on that layout (record `runs/2026-12-22-release-2.2.rst`). The
+outline row judges the die, which every release shares and which misses
+1.5:1; the miss is listed in `tb/pending`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Release 2.1 |
-|---|---|---|---|---|---|---|
-| clk period at SS | 1.25 ns; 1.111 ns for the 900 MHz grade | 1.25 ns | 1.25 ns | 1.25 ns | 1.111 ns | 1.111 ns |
-| Setup at SS, func (extracted, 5% OCV, 38 ps uncertainty) | slack >= 0 | 20.1 ps (TT 219.3, FF 299.2; shift 939 ps) | 19.3 ps (TT 218.9, FF 298.7; shift 938 ps) | 17.3 ps (TT 213.9, FF 300.1; shift 939 ps) | 29.6 ps at 1.111 ns (TT 174.3, FF 217.7; shift 946 ps) | 32.8 ps at 1.111 ns (TT 172.6, FF 224.6; shift 944 ps) |
-| Hold, both modes, SS, TT and FF | slack >= 0 | 16.1 ps (FF; SS 41.1, TT 26.1) | 15.6 ps (FF; SS 41.1, TT 26.1) | 2.0 ps (FF; SS 10.3, TT 6.5) | 7.4 ps (FF; SS 21.1, TT 13.7) | 7.5 ps (FF; SS 25.6, TT 13.8) |
-| Throughput | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle (28.8 GB/s at 900 MHz) | 32 bytes, 4 instructions per cycle (release 2.0's RTL) |
-| Latency, west to east | at most 10 cycles, fixed | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch |
-| Skew, insertion delay at SS on clk (specification 13.1, `make check-clock`) | 80 ps, 350 ps | 37.0 ps, 274.8 ps | 37.0 ps, 274.8 ps | 36.4 ps, 274.7 ps | 34.8 ps, 265.6 ps | 29.7 ps, 265.6 ps |
-| SLVT share | at most 32% of cells | 12.9% | 12.9% | 6.5% | 11.6% | 11.5% (spares counted) |
-| Size | about 50,000 instances, bar 75,000 | 52,599 cells synthesized, 8,253 registers; 64,241 placed | 64,280 placed (39 ECO gates); the patched RTL synthesizes to 48,183 | 62,045 placed (2,235 buffers fewer) | 50,076 cells synthesized, 8,259 registers; 58,983 placed | release 2.0's 50,076 synthesized cells; 60,133 placed, 1,325 of them spare cells |
-| Outline | rectangle 1.5:1, 46% start | 197.424 x 134.730 um (26,599 um2), 1.497:1, 45.9% at the start, 49.8% routed | unchanged, 49.9% routed | unchanged, 48.9% routed | unchanged (release 1.2's die fixed), 45.6% at the start, 49.0% routed | unchanged (release 2.0's), 45.6% at the start, 49.9% routed |
-| Pins | west fetch, fills, restart; east slots, credits; south ring | every bus on its edge in bit order (pin table in the integration notes) | unchanged (abstract equal to release 1.0's) | unchanged (abstract equal to release 1.1's) | unchanged (abstract pins, outline and reserved tracks equal to release 1.2's) | unchanged (abstract equal to release 2.0's) |
-| Static IR drop per rail | 3% | 0.63%, 4.4 mV (estimate: SRAM power estimated) | 0.63%, 4.4 mV (estimate) | 0.63%, 4.4 mV (estimate) | 0.71%, 5.0 mV (estimate) | 0.71%, 5.0 mV (estimate) |
-| Manufacturability rules | trunks M6/M7, padding, every fourth M7 track empty | held in the routed database, reserved tracks open in the abstract (own reports) | held, the three new AND4 gates padded | held, every pin-dense cell padded, no shape on a reserved M7 track | held, 55 trunk nets on M6/M7, no shape on a reserved M7 track, every pin-dense cell padded | held, 61 trunk nets on M6/M7, no shape on a reserved M7 track, every pin-dense cell padded, the spares' too |
-| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | 99.8% of lines, 99.3% of branches | release 1.1's bench and RTL | 100.0% of lines, 99.6% of branches (grade's RTL) | 100.0% of lines, 99.6% of branches (grade's RTL) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 in control (28 of 30 with the CONFIG timing case) | 28 of 30, 19 of 20 in control (on the patched RTL) | 28 of 30, 19 of 20 in control (release 1.1's bench) | 28 of 30, 19 of 20 in control (grade's RTL) | 28 of 30, 19 of 20 in control (grade's RTL) |
-| Scan flush, reset state | every chain, no unknown control output | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known |
-| Delay buffers of the hold repairs (`make rec-count`) | release 1.2: at least 1,000 removed | not counted | 2,821 | 586 (2,235 removed) | 1,780 (`make grade-count`; a new implementation) | not counted |
-| Cell area | release 1.2: at most 8,796 um2 | 8,865.5 um2 | 8,868.98 um2 | 8,638.94 um2 | 8,660.24 um2 | 8,783.04 um2, 158.41 um2 of it spare cells |
-| Leakage at SS of the cells, own report (`make rec-power`) | release 1.2: 40% below release 1.1 | 0.801 mW (1.832 with the SRAMs) | 0.800 mW (1.831 with the SRAMs) | 0.477 mW, 40.4% lower (1.508 with the SRAMs, 17.6% lower) | 0.727 mW (`make grade-power`; 1.759 with the SRAMs) | 0.714 mW (`make spare-power`; 1.745 with the SRAMs) |
-| Power at TT under the workload (sign-off) | release 1.2: below release 1.1 | 40.23 mW | 40.23 mW | 40.08 mW | 44.02 mW at 900 MHz | 43.91 mW at 900 MHz |
-| Spare cells (`make spare-check`) | release 2.1: 1% to 2% of release 2.0's cell area, every logic cell within 20 um of each kind | none | none | none | none | 53 clusters of 25, 158.41 um2 (1.83%), 18.93 um at most |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Release 2.1 | Release 2.2 |
+|---|---|---|---|---|---|---|---|
+| clk period at SS | 1.25 ns; 1.111 ns for the 900 MHz grade | 1.25 ns | 1.25 ns | 1.25 ns | 1.111 ns | 1.111 ns | 1.111 ns |
+| Setup at SS, func (extracted, 5% OCV, 38 ps uncertainty) | slack >= 0 | 20.1 ps (TT 219.3, FF 299.2; shift 939 ps) | 19.3 ps (TT 218.9, FF 298.7; shift 938 ps) | 17.3 ps (TT 213.9, FF 300.1; shift 939 ps) | 29.6 ps at 1.111 ns (TT 174.3, FF 217.7; shift 946 ps) | 32.8 ps at 1.111 ns (TT 172.6, FF 224.6; shift 944 ps) | 28.8 ps at 1.111 ns (TT 177.7, FF 229.2; shift 949 ps) |
+| Hold, both modes, SS, TT and FF | slack >= 0 | 16.1 ps (FF; SS 41.1, TT 26.1) | 15.6 ps (FF; SS 41.1, TT 26.1) | 2.0 ps (FF; SS 10.3, TT 6.5) | 7.4 ps (FF; SS 21.1, TT 13.7) | 7.5 ps (FF; SS 25.6, TT 13.8) | 7.1 ps (FF; SS 26.0, TT 13.5) |
+| Throughput | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle | 32 bytes, 4 instructions per cycle (28.8 GB/s at 900 MHz) | 32 bytes, 4 instructions per cycle (release 2.0's RTL) | 32 bytes, 4 instructions per cycle |
+| Latency, west to east | at most 10 cycles, fixed | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch | 8 cycles, asserted on every qualifying fetch |
+| Skew, insertion delay at SS on clk (specification 13.1, `make check-clock`) | 80 ps, 350 ps | 37.0 ps, 274.8 ps | 37.0 ps, 274.8 ps | 36.4 ps, 274.7 ps | 34.8 ps, 265.6 ps | 29.7 ps, 265.6 ps | 36.0 ps, 267.7 ps |
+| SLVT share | at most 32% of cells | 12.9% | 12.9% | 6.5% | 11.6% | 11.5% (spares counted) | 11.7% (spares counted) |
+| Size | about 50,000 instances, bar 75,000 | 52,599 cells synthesized, 8,253 registers; 64,241 placed | 64,280 placed (39 ECO gates); the patched RTL synthesizes to 48,183 | 62,045 placed (2,235 buffers fewer) | 50,076 cells synthesized, 8,259 registers; 58,983 placed | release 2.0's 50,076 synthesized cells; 60,133 placed, 1,325 of them spare cells | 49,646 cells synthesized (best of four builds), 8,259 registers; 60,268 placed, 1,350 of them spare cells |
+| Outline | die a rectangle of 1.5:1, 46% start | die 197.424 x 134.730 um (26,599 um2), 1.465:1, missed (core 1.497:1); 45.9% at the start, 49.8% routed | unchanged, 49.9% routed | unchanged, 48.9% routed | unchanged (release 1.2's die fixed), 45.6% at the start, 49.0% routed | unchanged (release 2.0's), 45.6% at the start, 49.9% routed | unchanged (release 2.1's die): 1.465:1, missed; 45.5% at the start, 50.0% routed |
+| Pins | west fetch, fills, restart; east slots, credits; south ring | every bus on its edge in bit order (pin table in the integration notes) | unchanged (abstract equal to release 1.0's) | unchanged (abstract equal to release 1.1's) | unchanged (abstract pins, outline and reserved tracks equal to release 1.2's) | unchanged (abstract equal to release 2.0's) | unchanged (abstract pins and outline equal to release 2.1's) |
+| Static IR drop per rail | 3% | 0.63%, 4.4 mV (estimate: SRAM power estimated) | 0.63%, 4.4 mV (estimate) | 0.63%, 4.4 mV (estimate) | 0.71%, 5.0 mV (estimate) | 0.71%, 5.0 mV (estimate) | 0.71%, 5.0 mV (estimate) |
+| Manufacturability rules | trunks M6/M7, padding, every fourth M7 track empty | held in the routed database, reserved tracks open in the abstract (own reports) | held, the three new AND4 gates padded | held, every pin-dense cell padded, no shape on a reserved M7 track | held, 55 trunk nets on M6/M7, no shape on a reserved M7 track, every pin-dense cell padded | held, 61 trunk nets on M6/M7, no shape on a reserved M7 track, every pin-dense cell padded, the spares' too | held, 45 trunk nets on M6/M7, no shape on a reserved M7 track, every pin-dense cell padded, the spares' too |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | 99.8% of lines, 99.3% of branches | release 1.1's bench and RTL | 100.0% of lines, 99.6% of branches (grade's RTL) | 100.0% of lines, 99.6% of branches (grade's RTL) | 100.0% of lines, 99.6% of branches (three cases added) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 in control (28 of 30 with the CONFIG timing case) | 28 of 30, 19 of 20 in control (on the patched RTL) | 28 of 30, 19 of 20 in control (release 1.1's bench) | 28 of 30, 19 of 20 in control (grade's RTL) | 28 of 30, 19 of 20 in control (grade's RTL) | 28 of 30, 19 of 20 in control |
+| Scan flush, reset state | every chain, no unknown control output | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known | 8 chains flushed, all control outputs known |
+| Delay buffers of the hold repairs (`make rec-count`) | release 1.2: at least 1,000 removed | not counted | 2,821 | 586 (2,235 removed) | 1,780 (`make grade-count`; a new implementation) | not counted | not counted |
+| Cell area | release 1.2: at most 8,796 um2 | 8,865.5 um2 | 8,868.98 um2 | 8,638.94 um2 | 8,660.24 um2 | 8,783.04 um2, 158.41 um2 of it spare cells | 8,804.66 um2, 161.40 um2 of it spare cells |
+| Leakage at SS of the cells, own report (`make rec-power`) | release 1.2: 40% below release 1.1 | 0.801 mW (1.832 with the SRAMs) | 0.800 mW (1.831 with the SRAMs) | 0.477 mW, 40.4% lower (1.508 with the SRAMs, 17.6% lower) | 0.727 mW (`make grade-power`; 1.759 with the SRAMs) | 0.714 mW (`make spare-power`; 1.745 with the SRAMs) | 0.730 mW (`make fix-power`; 1.761 with the SRAMs) |
+| Power at TT under the workload (sign-off) | release 1.2: below release 1.1 | 40.23 mW | 40.23 mW | 40.08 mW | 44.02 mW at 900 MHz | 43.91 mW at 900 MHz | 44.04 mW at 900 MHz |
+| Spare cells (`make spare-check`) | release 2.1: 1% to 2% of release 2.0's cell area, every logic cell within 20 um of each kind | none | none | none | none | 53 clusters of 25, 158.41 um2 (1.83%), 18.93 um at most | 54 clusters of 25, 161.40 um2 (1.86%), 18.04 um at most |
 
 ## Status
 
+Release 2.2, the grade with the mended RTL, is **signed off** at 1.111 ns:
+run 2026-12-22T05:41 gave SIGNOFF PASS with the release bars on its
+configuration (`signoff/ild_fix.toml`), on the layout of the clean `make
+signoff` build of commit 701031c, which ran end to end by make alone
+(`runs/2026-12-22-release-2.2.rst`). The die's outline misses the required
+1.5:1 (1.465:1): every release shares that die, and the floorplan and cell
+checks list the miss in `tb/pending`, which holds nothing else and which
+the sign-off command does not judge.
+
 Release 1.0 is **signed off**: the release run 2026-12-20T13:39 gave
-SIGNOFF PASS with the release bars, and it rebuilds to the byte from the
-current sources (`make all`). Release 1.1 is **signed off**: run 2026-12-20T19:01
-gave SIGNOFF PASS with the release bars on the ECO's configuration
-(`signoff/ild_eco.toml`), with nothing open, and it rebuilds to the byte
-(`make eco`). Release 1.2 is **signed off**: run 2026-12-21T00:58 gave
-SIGNOFF PASS with the release bars on the recovery's configuration
-(`signoff/ild_rec.toml`), with nothing open. A clean rebuild of the three
-releases from main's head on 2026-12-21 gave their final DEFs to the byte,
-passed every project check and signed each off again
-(`runs/2026-12-21-clean-rebuild.rst`). Release 2.0, the 900 MHz grade, is
-**signed off** at 1.111 ns: run 2026-12-21T06:34 gave
-SIGNOFF PASS with the release bars on its configuration
-(`signoff/ild_900.toml`), with nothing open, on the layout of the clean
-`make signoff` build of commit 0f5ae38 (`runs/2026-12-21-release-2.0.rst`).
-Release 2.1, the grade with spare cells, is **signed off** at 1.111 ns:
-run 2026-12-21T17:22 gave SIGNOFF PASS with the release bars on its
-configuration (`signoff/ild_spare.toml`), with nothing open, on the layout
-of the clean `make signoff` build of commit f0c2b16
-(`runs/2026-12-21-release-2.1.rst`). That build's first round of three
-sign-off runs ran the machine out of memory, and the kernel stopped release
-2.1's run, so its recorded run and the release run were started by hand on
-the same build with the recipe's commands; `make signoff` now runs two at a
-time, and its uninterrupted run by make alone is still open. The RTL of release 1.0 is frozen
-(specification, Section 17.1); release 1.1's change stands only in the
-patch `eco/ild_1.1.patch`, which `make eco` applies to a copy, release
-1.2 changes only cells and wires, and release 2.0's RTL change stands only
-in `grade/ild_900.patch`, which `make grade-all` applies to a copy of
-release 1.1's patched sources. The testbench is locked with the RTL, so
-open items stand in `tb/pending` (a row narrower than the locked `*`), and
-`signoff/pending` must not exist beside it; `tb/pending` is absent, since
-nothing is open. The block is flat, with no hardened partition, so flat
-timing across a hierarchy does not apply.
+SIGNOFF PASS with the release bars. Release 1.1 is **signed off**: run
+2026-12-20T19:01 gave SIGNOFF PASS with the release bars on the ECO's
+configuration (`signoff/ild_eco.toml`), with nothing open. Release 1.2 is
+**signed off**: run 2026-12-21T00:58 gave SIGNOFF PASS with the release
+bars on the recovery's configuration (`signoff/ild_rec.toml`), with nothing
+open. Release 2.0, the 900 MHz grade, is **signed off** at 1.111 ns: run
+2026-12-21T06:34 gave SIGNOFF PASS with the release bars on its
+configuration (`signoff/ild_900.toml`), with nothing open
+(`runs/2026-12-21-release-2.0.rst`). Release 2.1, the grade with spare
+cells, is **signed off** at 1.111 ns: run 2026-12-21T17:22 gave SIGNOFF
+PASS with the release bars on its configuration (`signoff/ild_spare.toml`),
+with nothing open (`runs/2026-12-21-release-2.1.rst`). A clean `make
+signoff` of commit f0c2b16 rebuilt releases 1.0 to 2.0 to the byte and
+release 2.1; it ran the machine out of memory in its first round of three
+sign-off runs, so release 2.1's recorded and release runs were started by
+hand on that build. Release 2.1's layout rebuilt to the byte again from
+commit ccfff0e. None of releases 1.0 to 2.1 was rebuilt or signed off from
+release 2.2's sources, which leave their RTL, flow and settings as they
+were; their make targets are kept.
+
+The RTL of release 1.0 is frozen (specification, Section 17.1); release
+1.1's change stands only in the patch `eco/ild_1.1.patch`, which `make eco`
+applies to a copy, release 1.2 changes only cells and wires, release 2.0's
+RTL change stands only in `grade/ild_900.patch`, which `make grade-all`
+applies to a copy of release 1.1's patched sources, and release 2.2's mends
+and bench runs stand only in `grade/ild_2.2.patch` on the grade's copy. The
+testbench is locked with the RTL, so open items stand in `tb/pending` (a
+row narrower than the locked `*`), and `signoff/pending` must not exist
+beside it. The block is flat, with no hardened partition, so flat timing
+across a hierarchy does not apply.
 
 Known weaknesses, none of which fails a check:
 
+- Release 2.2's synthesis keeps the best of four builds: one build of the
+  mended RTL kept a medium-effort netlist of 54,019 cells that filled the
+  die to 46.7% at the start, outside 46 +/- 0.5%. The grade's netlist
+  follows the build that wins more than its RTL.
+- The flow holds each port's net dont_touch up to its buffer, and a flop's
+  scan enable can stay on scan_en's port net. In a trial of release 2.2
+  with two synthesis builds that flop was one of clk's domain, and the
+  layout mode's hold check of scan_en missed by 21.5 ps at FF, which the
+  repair may not mend there. Sign-off never times that path, since scan_en
+  is constant in both modes; the release's layout has a ring-domain flop
+  there, as release 2.1's has.
+- Release 2.2's second and third change are shown only inside the wrapper
+  `tb/ild_inside_tb.sv` (`make fix-inside`, `fix-inside-fails`), which
+  writes the SRAM model's power-up word and relies on its output holding
+  while idle, and forces the ring reset's skew onto one of two flops, which
+  zero-delay RTL never produces. The bench runs alone pass on release 2.1's
+  RTL too. The CONFIG load and the snapshot handshake, which the same reset
+  can also open for a cycle, are covered by analysis only (specification,
+  Section 11.2).
 - Setup at SS has about 20 ps of margin at 800 MHz. In release 1.0 it lies
   on the head loop's paths into the serial path's queue and on the byte
   queue's clock gate enables, whose clock arrives about 175 ps before that
@@ -176,7 +214,8 @@ Known weaknesses, none of which fails a check:
 | 1.1 | commit f649dd9 (ECO on release 1.0's layout) | run 2026-12-20T19:01 (`--release`, `signoff/ild_eco.toml`) on the clean rebuild of run 2026-12-20T18:28 | SIGNOFF PASS | nothing in `signoff/pending`; the known weaknesses above |
 | 1.2 | commit 752ad16 (recovery on release 1.1's layout) | run 2026-12-21T00:58 (`--release`, `signoff/ild_rec.toml`) on the build of run 2026-12-21T00:47 | SIGNOFF PASS | nothing in `tb/pending`; the known weaknesses above |
 | 2.0 | commit 0f5ae38 (the 900 MHz grade, from RTL, in release 1.2's outline and pins) | run 2026-12-21T06:34 (`--release`, `signoff/ild_900.toml`) on the build of run 2026-12-21T05:45 | SIGNOFF PASS | nothing in `tb/pending`; the known weaknesses above |
-| 2.1 | commit f0c2b16 (release 2.0 with spare cells, from its stitched database) | run 2026-12-21T17:22 (`--release`, `signoff/ild_spare.toml`) on the build of run 2026-12-21T16:04 | SIGNOFF PASS | nothing in `tb/pending`; `make signoff` by make alone, end to end; the known weaknesses above |
+| 2.1 | commit f0c2b16 (release 2.0 with spare cells, from its stitched database) | run 2026-12-21T17:22 (`--release`, `signoff/ild_spare.toml`) on the build of run 2026-12-21T16:04 | SIGNOFF PASS | nothing in `tb/pending`; its `make signoff` was not run end to end by make alone; the known weaknesses above |
+| 2.2 | commit 701031c (the grade's RTL mended, implemented anew with spare cells in release 2.1's die and pins) | run 2026-12-22T05:41 (`--release`, `signoff/ild_fix.toml`) on the build of run 2026-12-22T05:13, the clean `make signoff` of commit 701031c | SIGNOFF PASS | the die's ratio, 1.465:1 where 1.5:1 is required (two own rows in `tb/pending`); the known weaknesses above |
 
 A clean checkout of main's head on 2026-12-21 (commit ddd4c52) rebuilt
 releases 1.0, 1.1 and 1.2 to the byte and signed each off again
@@ -205,41 +244,41 @@ The test command, which CI runs on every landing:
 
     $ make ci
 
-It makes the patched sources of releases 1.1 and 2.0 and the layout rules
-first, then runs the five jobs of the next table side by side, each with
-its own build and sign-off folders and a fixed thread count, 14 threads in
-all. `make ci` prints each job's log when that job ends, and fails when
-any job fails. `.ci/run` on a clean clone of commit f06e6d2 with an empty
-HOME, on a quiet machine, took 18.1 minutes; release 1.0's flow, the
-grade's bench and the grade's flow with release 2.1's spare stage were the
-longest jobs (18.0, 17.0 and 16.9 minutes). The same rehearsal of commit
-bb73a78, with two threads for the grade's flow and two for the eco job,
-took 21.5 minutes. CI's own run of commit f0c2b16, the same jobs, passed
-in 19.1 minutes (1,146 s). On the machine of an earlier rehearsal, commit
-27ade09 (without release 2.1) took 12.3 minutes.
+It makes the patched sources of releases 1.1, 2.0 and 2.2 and the layout
+rules first, then runs the six jobs of the next table side by side, each with its own
+build and sign-off folders and a fixed thread count, 15 threads in all. `make ci` prints each job's log when that job ends, and fails when
+any job fails. `.ci/run` on a clean clone of commit 9cced79 (release 2.2's
+jobs, before its three bench runs) with an empty HOME took 8.5 minutes
+(509 s) on the development machine, beside a simulation of two threads;
+release 2.2's bench and flow were the longest jobs (506 and 491 s). CI's own run of commit f0c2b16, with the grade's two jobs in place of
+release 2.2's, passed in 19.1 minutes (1,146 s) on its machine.
 
 | Job | Threads | What it runs |
 |---|---|---|
 | bench | 3 | the sign-off command's lock, design rules, every bench run, coverage and the mutants on release 1.0's configuration |
-| eco | 1 | lock, design rules and the patched bench of release 1.1 on its RTL, then lock and design rules on release 1.2's configuration |
+| eco | 1 | lock, design rules and the patched bench of release 1.1 on its RTL, lock and design rules on release 1.2's configuration, then the fills and ring runs inside `tb/ild_inside_tb.sv` on release 2.1's RTL, which must fail (`make fix-inside-fails`) |
 | flow | 4 | release 1.0's flow to the routed netlist with the floorplan check and its bad cases, the equivalence check, the early sign-off run on the placed DEF, the routed-design checks and their bad cases, and the scan runs |
-| grade-bench | 3 | lock, design rules, every bench run, coverage and the mutants on the configuration of release 2.0, the 900 MHz speed grade (`signoff/ild_900.toml`) |
-| grade-flow | 3 | release 2.0's flow through global placement with the floorplan and scan check and its bad cases, the equivalence check of the placed netlist against its RTL and the early sign-off run on the placed DEF; then release 2.1's spare stage and legalization from the grade's stitched database, with the floorplan and scan check, the spare check on the legalized database and the bad cases of both for the spares |
+| fix-bench | 3 | lock, design rules, every bench run (the three runs of release 2.2's mends among them), coverage and the mutants on the configuration of release 2.2 (`signoff/ild_fix.toml`) |
+| fix-inside | 1 | the fills and ring runs inside `tb/ild_inside_tb.sv` on release 2.2's RTL, which must pass with the stale SRAM word met and both skewed ring resets made (`make fix-inside`) |
+| fix-flow | 3 | release 2.2's flow through legalization, its spare stage included, with the floorplan and scan check and its bad cases, the spare check on the legalized database and its bad cases, the equivalence check of the placed netlist against its RTL and the early sign-off run on the placed DEF |
 
-`make signoff` rebuilds every result from a clean checkout, from synthesis to
-the GDS and the hand-off views of release 1.0, then release 1.1's ECO on
-that layout, release 1.2's recovery on release 1.1's, release 2.0 from
-its own synthesis and release 2.1 from release 2.0's stitched database, runs
-the project's own checks on the five layouts, and then a whole run of the
-sign-off command on each configuration in three rounds, each run in its own
-folder (releases 2.1 and 2.0 side by side, then releases 1.0 and 1.1, then
-release 1.2), and last compares release 2.0's worst endpoints with the
-project's own timing of it (`make grade-compare`). A sign-off run's main
-process holds up to 10.4 GB and its sessions a few more; three side by side
-once took the machine's 47 GB, and one of them was stopped for want of
-memory, so no round holds more than two and nothing heavy runs beside them.
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves
-the figures.
+`make signoff` rebuilds the current release from a clean checkout: release
+2.1's layout, whose abstract and final DEF release 2.2's abstract compare
+and frozen check read, then release 2.2's layout from its own synthesis to
+the GDS and the hand-off views, its project checks (`make fix-checks`) and
+a whole run of the sign-off command on `signoff/ild_fix.toml`. A sign-off
+run's main process holds up to 10.4 GB and its sessions a few more, so
+nothing heavy should run beside it. `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv` after a change that moves the figures. Releases 1.0 to
+2.1 were last rebuilt and signed off together by `make signoff` at commit
+ccfff0e, which ran their layouts, checks and sign-off runs in rounds.
+
+The scripts of release 1.1's ECO (`eco/`, apart from its source patch and
+design description, which release 2.2's sources still apply) and of release
+1.2's recovery (`recovery/`, apart from the timing sessions that
+`grade-measure` uses) are not needed by release 2.2's layout. They stay in
+the tree outside `make signoff` and CI; their targets below were last run at
+commit ccfff0e.
 
 `make eco` builds release 1.1 in `build/eco`: it applies `eco/ild_1.1.patch`
 to a copy of the sources, synthesizes the patched RTL as the reference for
@@ -285,6 +324,18 @@ flops' clock and chains, fixed places outside the keep-outs, dont_touch and
 the distance from the logic to each kind), `make spare-checks` runs every
 check of release 2.1 with the bad cases of the spare check and of both
 chain counts, and `make spare-picture` draws its cells by unit with the
+spares marked.
+
+`make fix-all` builds release 2.2 in `build/g22`: it applies
+`grade/ild_2.2.patch` to a copy of the grade's patched sources, synthesizes
+the mended RTL, keeping the best of four builds by the estimate, and runs
+the base flow's stages with the grade's settings, release 2.1's die and
+pins, and the spare stage on its own stitched database (54 clusters). Any
+base-flow target runs on it as `make fix-TARGET`. `make fix-checks` runs
+every project check of release 2.2: the floorplan and scan check, the
+equivalence checks, the routed-design checks and the spare check with their
+bad cases, the abstract compare against release 2.1's, the scan runs and the
+own power report. `make fix-picture` draws its cells by unit with the
 spares marked.
 
 Other targets: `make all` (GDS in `build/ild/final.gds`, the final netlist,
