@@ -152,14 +152,14 @@ and spare stage stay release 2.1's. The development build ran in
 ``build/g22`` at 8 threads.
 
 The first synthesis of the mended RTL, one build at high effort as for
-release 2.0, kept its medium-effort netlist (``FLOW-047``: effort 3 rated
+release 2.0, kept its medium-effort netlist (the high-effort one rated
 0.7% worse), of 54,019 cells and 10,446.9 um2 with the SRAMs, whose
 estimate missed the clock by 65 ps. At the floorplan its scan-sized cells
 (8,124.6 um2) filled the die to 46.7%, outside 46 +/- 0.5%. A first version
 of the serial mend, which queued the decode's block through the issue
 entry with the late skip in its enable, had given 54,053 cells and 46.7%
-the same way. Two
-trials kept the best of several builds by the synthesizer's estimate:
+the same way. Two trials kept the best of several builds by the
+synthesizer's estimate:
 
 .. table:: Synthesis of the mended RTL
 
