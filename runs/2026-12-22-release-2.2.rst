@@ -60,8 +60,8 @@ Both were left as they are.
 
 Each defect has a bench case, written from the specification and the
 defect's input sequence. The first version of the cases ran as three runs
-of their own and read and forced internal signals; the clean build's
-sign-off run (Section 5) failed its design check on both (15 runs, where
+of their own and read and forced internal signals; the sign-off run of the
+first clean ``make signoff`` (Section 10) failed its design check on both (15 runs, where
 the command takes 12, and 16 places where the bench reaches inside the
 design), and the bench then did not build against the netlists. The cases
 now reach the design through the ports only and are appended to existing
