@@ -390,6 +390,19 @@ an empty HOME passed in 509 s:
    ci job fix-flow: exit 0 after 491 s on 3 threads
    ci job fix-bench: exit 0 after 506 s on 3 threads
 
+The same on a clean clone of commit b2d1315, with the bench cases, the
+wrapper's jobs and the documents, passed in 2,648 s, the wrapper's two
+compiles on one thread each being the longest part:
+
+.. code-block:: text
+
+   ci job bench: exit 0 after 513 s on 3 threads
+   ci job flow: exit 0 after 662 s on 4 threads
+   ci job fix-flow: exit 0 after 717 s on 3 threads
+   ci job fix-bench: exit 0 after 781 s on 3 threads
+   ci job fix-inside: exit 0 after 2363 s on 1 threads
+   ci job eco: exit 0 after 2644 s on 1 threads
+
 10. Failed or unchecked
 =======================
 

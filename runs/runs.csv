@@ -62,3 +62,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_um2,cell_um2,slvt_pct,reco
 2026-12-22T03:02,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch and grade/ild_2.2.patch at 1.111 ns,make signoff --record (clean clone of 4a7ea6f; SIGNOFF FAIL: the bench held 15 runs and reached inside the design; its builds for gatesim power ir and mutants failed),28.8,0,7.1,0,0,23804,8805,11.7,runs/2026-12-22-release-2.2.rst
 2026-12-22T05:13,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch and grade/ild_2.2.patch at 1.111 ns,sign-off --record (make signoff by make alone from a clean clone of 701031c; DEF equal to the development build's),28.8,0,7.1,0,0,23804,8805,11.7,runs/2026-12-22-release-2.2.rst
 2026-12-22T05:41,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch and grade/ild_2.2.patch at 1.111 ns,sign-off --release (release 2.2; layout of run 05:13),28.8,0,7.1,0,0,23804,8805,11.7,runs/2026-12-22-release-2.2.rst
+2026-12-22T06:11,2026-12-20T05:33 with eco/ild_1.1.patch and grade/ild_900.patch and grade/ild_2.2.patch at 1.111 ns,.ci/run rehearsal (clean clone of b2d1315; empty HOME; passed in 2648 s),,,,,,,,,runs/2026-12-22-release-2.2.rst

@@ -245,13 +245,16 @@ The test command, which CI runs on every landing:
     $ make ci
 
 It makes the patched sources of releases 1.1, 2.0 and 2.2 and the layout
-rules first, then runs the six jobs of the next table side by side, each with its own
-build and sign-off folders and a fixed thread count, 15 threads in all. `make ci` prints each job's log when that job ends, and fails when
-any job fails. `.ci/run` on a clean clone of commit 9cced79 (release 2.2's
-jobs, before its three bench runs) with an empty HOME took 8.5 minutes
-(509 s) on the development machine, beside a simulation of two threads;
-release 2.2's bench and flow were the longest jobs (506 and 491 s). CI's own run of commit f0c2b16, with the grade's two jobs in place of
-release 2.2's, passed in 19.1 minutes (1,146 s) on its machine.
+rules first, then runs the six jobs of the next table side by side, each
+with its own build and sign-off folders and a fixed thread count, 15
+threads in all. `make ci` prints each job's log when that job ends, and
+fails when any job fails. `.ci/run` on a clean clone of commit b2d1315 with
+an empty HOME took 44.1 minutes (2,648 s) on the development machine; the
+eco and fix-inside jobs were the longest (2,644 and 2,363 s), each mostly
+one simulator compile of the wrapper bench on one thread, and the other
+jobs ended within 13 minutes. CI's own run of commit f0c2b16, with the
+grade's two jobs in place of release 2.2's three, passed in 19.1 minutes
+(1,146 s) on its machine.
 
 | Job | Threads | What it runs |
 |---|---|---|
