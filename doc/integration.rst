@@ -293,7 +293,7 @@ checks named in the last column read them.
 - Setup at SS has 20.1 ps of margin (sign-off run 2026-12-20T12:52), on the paths
   from the byte queue's segment flags and the serial path's end register into
   the serial path's queue and the byte queue's clock gate enables.
-- The block was signed off flat; it contains no hardened partition.
+- The block is laid out flat; it contains no hardened partition.
 
 11. Release 1.1
 ===============
@@ -433,13 +433,14 @@ block stay as for release 1.2.
 
 Release 2.1 is release 2.0 implemented again with 53 clusters of spare
 cells spread over the logic (specification, Section 19; records ``runs/2026-12-21-spare-design.rst``
-and ``runs/2026-12-21-release-2.1.rst``; signed off by the release run of
-2026-12-21T17:22),
+and ``runs/2026-12-21-release-2.1.rst``),
 so that a fix found after tape-out can be made in the metal and via layers
 alone. Its function, RTL, constraints, pins, outline and targets are
 release 2.0's. ``make spare-all`` builds its views into ``build/g21`` with
 the targets of Section 9, and ``build/g21/spares.txt`` lists every spare
-with its kind, cluster, cell and place.
+with its kind, cluster, cell and place. Release 2.1 is not signed off,
+because its die misses the required 1.5:1 (1.465:1), although its release
+run of 2026-12-21T17:22 gave SIGNOFF PASS.
 
 .. table:: Spare cells
 

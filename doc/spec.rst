@@ -2518,7 +2518,8 @@ The spare design, its trials and the development build are recorded in
 by its recorded sign-off run of 2026-12-21T16:04 on the clean ``make
 signoff`` build of commit f0c2b16 and the project's checks on it, are
 listed below against their targets; they equal those of the development
-build. Release 2.1 is signed off: the release run of
+build. Release 2.1 is not signed off, because its die misses the required
+1.5:1 (1.465:1), although the release run of
 2026-12-21T17:22 gave SIGNOFF PASS.
 
 .. table:: Results of release 2.1
@@ -2611,8 +2612,9 @@ The build, the trials and the sign-off of release 2.2 are recorded in
 ``runs/2026-12-22-release-2.2.rst``. The results of its layout, by the
 recorded sign-off run of 2026-12-22T05:13 on the clean ``make signoff`` build of
 commit 701031c and the project's checks on it, are listed below against
-their targets. Release 2.2 is signed off: the release run of
-2026-12-22T05:41 gave SIGNOFF PASS.
+their targets. Release 2.2 is not signed off, because its die misses the
+required 1.5:1 (1.465:1), although the release run of 2026-12-22T05:41 gave
+SIGNOFF PASS.
 
 .. table:: Results of release 2.2
 

@@ -362,8 +362,19 @@ ended 06:11) gave (notes left out):
 
 ``signoff/pending`` is absent, and ``tb/pending`` holds only the project's
 own two rows for the die's outline, which the command does not judge.
-Release 2.2 is signed off at 1.111 ns; the signed-off sources are commit
-701031c (commit 44019c9 adds the recorded figures).
+The run's sources are commit 701031c (commit 44019c9 adds the recorded
+figures).
+
+Release 2.2 is not signed off, because its die misses the required 1.5:1
+(Section 3). The requirements call a design signed off when a clean ``make
+signoff`` gives SIGNOFF PASS and the project's own scripts pass, and a
+target that stays missed keeps the release from it. The floorplan and cell
+checks passed here only through their two rows in ``tb/pending``. This
+record, the README, the specification and the integration notes first gave
+the release as signed off on the command's verdict alone, and were
+corrected after the landing. Releases 1.0 to 2.1 share the die, so they are
+not signed off either, although each release run gave SIGNOFF PASS and the
+outline check of the time, which judged the core (1.497:1), passed.
 
 9. Build and CI
 ===============
@@ -371,7 +382,8 @@ Release 2.2 is signed off at 1.111 ns; the signed-off sources are commit
 ``make signoff`` now builds release 2.1's layout, which release 2.2's
 frozen check and abstract compare read, release 2.2's layout, its checks
 (``make fix-checks``) and one sign-off run. Releases 1.0 to 2.1 were last
-built and signed off together by ``make signoff`` at commit ccfff0e; the
+built and run through the sign-off command together by ``make signoff``
+at commit ccfff0e; the
 scripts of release 1.1's ECO and release 1.2's recovery, which release
 2.2's layout does not need, stay in the tree outside ``make signoff`` and
 CI. CI's two grade jobs became release 2.2's: its bench, coverage and

@@ -106,35 +106,20 @@ outline row judges the die, which every release shares and which misses
 
 ## Status
 
-Release 2.2, the grade with the mended RTL, is **signed off** at 1.111 ns:
-run 2026-12-22T05:41 gave SIGNOFF PASS with the release bars on its
-configuration (`signoff/ild_fix.toml`), on the layout of the clean `make
-signoff` build of commit 701031c, which ran end to end by make alone
-(`runs/2026-12-22-release-2.2.rst`). The die's outline misses the required
-1.5:1 (1.465:1): every release shares that die, and the floorplan and cell
-checks list the miss in `tb/pending`, which holds nothing else and which
-the sign-off command does not judge.
+Release 2.2, the grade with the mended RTL, is **not signed off**, because
+its die misses the required 1.5:1 rectangle (197.424 x 134.730 um,
+1.465:1, listed in `tb/pending` by the floorplan and cell checks). The
+sign-off command, which does not judge the outline, gave SIGNOFF PASS in
+release run 2026-12-22T05:41 at 1.111 ns on its configuration
+(`signoff/ild_fix.toml`), on the layout of the clean `make signoff` build of
+commit 701031c, which ran end to end by make alone
+(`runs/2026-12-22-release-2.2.rst`).
 
-Release 1.0 is **signed off**: the release run 2026-12-20T13:39 gave
-SIGNOFF PASS with the release bars. Release 1.1 is **signed off**: run
-2026-12-20T19:01 gave SIGNOFF PASS with the release bars on the ECO's
-configuration (`signoff/ild_eco.toml`), with nothing open. Release 1.2 is
-**signed off**: run 2026-12-21T00:58 gave SIGNOFF PASS with the release
-bars on the recovery's configuration (`signoff/ild_rec.toml`), with nothing
-open. Release 2.0, the 900 MHz grade, is **signed off** at 1.111 ns: run
-2026-12-21T06:34 gave SIGNOFF PASS with the release bars on its
-configuration (`signoff/ild_900.toml`), with nothing open
-(`runs/2026-12-21-release-2.0.rst`). Release 2.1, the grade with spare
-cells, is **signed off** at 1.111 ns: run 2026-12-21T17:22 gave SIGNOFF
-PASS with the release bars on its configuration (`signoff/ild_spare.toml`),
-with nothing open (`runs/2026-12-21-release-2.1.rst`). A clean `make
-signoff` of commit f0c2b16 rebuilt releases 1.0 to 2.0 to the byte and
-release 2.1; it ran the machine out of memory in its first round of three
-sign-off runs, so release 2.1's recorded and release runs were started by
-hand on that build. Release 2.1's layout rebuilt to the byte again from
-commit ccfff0e. None of releases 1.0 to 2.1 was rebuilt or signed off from
-release 2.2's sources, which leave their RTL, flow and settings as they
-were; their make targets are kept.
+Releases 1.0 to 2.1 share that die, so they are not signed off either,
+although each release run in the table below gave SIGNOFF PASS. None of
+them was rebuilt or run through the sign-off command from release 2.2's
+sources, which leave their RTL, flow and settings as they were; their make
+targets are kept.
 
 The RTL of release 1.0 is frozen (specification, Section 17.1); release
 1.1's change stands only in the patch `eco/ild_1.1.patch`, which `make eco`
@@ -208,7 +193,7 @@ Known weaknesses, none of which fails a check:
 
 ## Releases
 
-| Release | Sources signed off | Run | Verdict | Open |
+| Release | Sources | Run | Verdict | Open |
 |---|---|---|---|---|
 | 1.0 | commit e5d46c8, with the documents of commit 3e3f259 | 2026-12-20T13:39 (`--release`) on the clean rebuild of run 2026-12-20T12:52 | SIGNOFF PASS | nothing in `signoff/pending`; the known weaknesses above |
 | 1.1 | commit f649dd9 (ECO on release 1.0's layout) | run 2026-12-20T19:01 (`--release`, `signoff/ild_eco.toml`) on the clean rebuild of run 2026-12-20T18:28 | SIGNOFF PASS | nothing in `signoff/pending`; the known weaknesses above |
@@ -218,7 +203,8 @@ Known weaknesses, none of which fails a check:
 | 2.2 | commit 701031c (the grade's RTL mended, implemented anew with spare cells in release 2.1's die and pins) | run 2026-12-22T05:41 (`--release`, `signoff/ild_fix.toml`) on the build of run 2026-12-22T05:13, the clean `make signoff` of commit 701031c | SIGNOFF PASS | the die's ratio, 1.465:1 where 1.5:1 is required (two own rows in `tb/pending`); the known weaknesses above |
 
 A clean checkout of main's head on 2026-12-21 (commit ddd4c52) rebuilt
-releases 1.0, 1.1 and 1.2 to the byte and signed each off again
+releases 1.0, 1.1 and 1.2 to the byte and ran each through the sign-off
+command again
 (`runs/2026-12-21-clean-rebuild.rst`), and a clean checkout of commit
 0f5ae38 rebuilt them again with release 2.0 (`runs/2026-12-21-release-2.0.rst`),
 and a clean checkout of commit f0c2b16 rebuilt the four again to the byte
@@ -273,7 +259,8 @@ a whole run of the sign-off command on `signoff/ild_fix.toml`. A sign-off
 run's main process holds up to 10.4 GB and its sessions a few more, so
 nothing heavy should run beside it. `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv` after a change that moves the figures. Releases 1.0 to
-2.1 were last rebuilt and signed off together by `make signoff` at commit
+2.1 were last rebuilt and run through the sign-off command together by
+`make signoff` at commit
 ccfff0e, which ran their layouts, checks and sign-off runs in rounds.
 
 The scripts of release 1.1's ECO (`eco/`, apart from its source patch and
