@@ -2644,7 +2644,7 @@ SIGNOFF PASS.
 
 The skew and insertion delay are the target figures of Section 13.1
 (``make check-clock``), and the spare figures the spare check's on the
-routed database. The bench passes on release 2.2's RTL with its fifteen
+routed database. The bench passes on release 2.2's RTL with its twelve
 runs, with 100.0% of its lines and 99.6% of its branches covered,
 and catches 28 of 30 mutants (19 of 20 in control), as in release 2.1.
 
